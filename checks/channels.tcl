@@ -1,6 +1,9 @@
-# Channels, strips and gaps of the top, and the die's aspect ratio, against 'Solleret-L2
-# requirements' (targets) and the floorplan of 'Solleret-L2 architecture'. Each partition is
-# measured to its nearest neighbour, or to the die's edge, in each of the four directions.
+# Channels of the top and the die's aspect ratio, against 'Solleret-L2 requirements' (targets):
+# top channels at most 12 um wide, and a 2:1 rectangle. Each partition is measured to its nearest
+# neighbour, or to the die's edge, in each of the four directions. A channel lies between two
+# partitions: the column channels and the spine. The strips between the partitions and the die's
+# edges are listed with their widths; the floorplan of 'Solleret-L2 specification' sets them, and
+# the requirements bound only the channels.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -74,6 +77,7 @@ if {$level ne "solleret_l2"} {
 set die [box_um [$block getDieArea]]
 set boxes [partition_boxes $block]
 set widest 0.0
+set widest_strip 0.0
 set seen [dict create]
 dict for {name box} $boxes {
   dict for {side nearest} [gaps_around $name $box $boxes $die] {
@@ -87,11 +91,19 @@ dict for {name box} $boxes {
     }
     dict set seen $key 1
     note [format "%s of %s: %.3f um to %s" $side $name $width $other]
-    set widest [expr {max($widest, $width)}]
+    if {$other eq "die edge"} {
+      set widest_strip [expr {max($widest_strip, $width)}]
+    } else {
+      set widest [expr {max($widest, $width)}]
+    }
   }
 }
+if {$widest == 0.0} {
+  cannot_run "no channel between two partitions"
+}
+note [format "widest strip to the die's edge: %.3f um" $widest_strip]
 measure ${level}_channel_max_um [format %.3f $widest] um [expr {$widest <= $gap_limit_um + 1e-6}] \
-  "at most $gap_limit_um um for every channel, strip and gap"
+  "at most $gap_limit_um um for every channel between partitions"
 
 lassign $die x1 y1 x2 y2
 set width [expr {$x2 - $x1}]

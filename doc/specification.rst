@@ -1307,7 +1307,7 @@ Floorplan
 Die and rows
 ------------
 
-The die is a 2:1 rectangle, 630.72 x 315.36 um, with its long edge south. Two rows of four
+The die is a 2:1 rectangle, 678.24 x 339.12 um, with its long edge south. Two rows of four
 partitions fill it. The south row holds ``u_bank0`` to ``u_bank3`` from west to east, unmirrored. The
 north row holds ``u_bank4`` to ``u_bank7``, mirrored about x, so every partition's pin edge faces the
 spine between the rows.
@@ -1321,18 +1321,28 @@ spine between the rows.
    * - Partition
      - 143.05 x 143.10 um, a core of 2,641 sites by 528 rows (142.61 x 142.56 um)
    * - Width
-     - 4 x 143.05 + west strip, three channels and east strip of 12 um at most = 630.72 um, twice the height
+     - 4 x 143.05 + 34.99 (west strip) + 3 x 11.99 (channels) + 35.08 (east strip) = 678.24 um, twice the height
    * - Height
-     - 2 x 143.10 + 11.88 (south strip) + 11.88 (spine) + 5.40 (north strip) = 315.36 um
-   * - Channels, strips and gaps
-     - 12 um at most
+     - 35.64 (pin-edge strip) + 2 x 143.10 + 11.88 (spine) + 5.40 (north strip) = 339.12 um
+   * - Channels between partitions
+     - 12 um at most: 11.99 um between columns, 11.88 um for the spine
 
-The spine carries the long haul between the crossbars and the banks, and its registers. The south
-strip holds the port and link stages at their pins. The north strip holds the APB, the error
-counters, the test clocks, the reset synchronizers and the scan ends. Repeaters and pipeline flops
-stand only in channels and strips. The crossbars, the ingress and egress queues and the release
-collection sit over the port end: the west half of the south strip, the channel between ``u_bank0``
-and ``u_bank1``, and the spine's west end (DR-13).
+The spine carries the long haul between the crossbars and the banks, and its registers. The
+pin-edge strip along the south edge holds the port and link stages at their pins, the crossbars and
+the release collection. The north strip holds the APB, the error counters, the test clocks, the reset
+synchronizers and the scan ends. Repeaters and pipeline flops stand only in channels and strips. The
+crossbars, the ingress and egress queues and the release collection sit over the port end: the
+pin-edge strip under the compute ports' pins and the west strip up to the spine (DR-13). The link
+stages sit under the links' pins and in the east strip.
+
+The architecture planned every channel, strip and gap at 12 um or less, on a die near 630 x 315 um.
+That floorplan was built (630.72 x 315.36 um, a south strip of 11.88 um) and did not route: the
+top's own logic is 37,600 cells, twice the estimate that sized the strips, and global routing left
+194,847 tracks of overflow, 16% of the die, at the foot of the channel between ``u_bank0`` and
+``u_bank1`` (``runs/solleret_l2/route_global_6b42b92.rst``). The requirements bound the top's
+channels at 12 um, and the channels between partitions keep to that. The strips along the die's
+edges are wider: the pin-edge strip is 35.64 um, and the west and east strips take the width that
+the 2:1 die then leaves, about 35 um each. The die grows by 16% in area.
 
 Top wires cross partitions on M7, and on M6 between the partition's straps, so the partition
 abstracts show the M6 straps as drawn. An unbuffered 140 um crossing on M7 costs about 20 ps.
@@ -1344,8 +1354,8 @@ Pins
 ----
 
 The south edge carries, from west to east, ``cu0`` to ``cu7`` and then ``mem0`` to ``mem7``, each
-port bit-contiguous in the order of its port list, bits LSB first. Its 3,088 pins need about 618 um
-at 0.20 um a pin, which fits the 630.72 um edge. The north edge carries the clocks, resets, APB, test
+port bit-contiguous in the order of its port list, bits LSB first. Its 3,088 pins need about 593 um
+at 0.192 um a pin, centred on the 678.24 um edge. The north edge carries the clocks, resets, APB, test
 and scan pins, 153 in all. The pin order is committed as a generated list beside this
 specification, and the floorplan reads it.
 
@@ -1384,10 +1394,10 @@ Power grid and IR drop
 Grid
 ----
 
-Bumps stand on a 50 um pitch over the whole die. Bump rows alternate between VDD and VSS, so on the
-630.72 x 315.36 um die 72 bump sites give 36 bumps a rail. The top grid uses M8 and M9 for
-power only. M9 straps run under the bump rows and are as wide as a bump pad, and each bump feeds the
-straps under its pad. M8 straps cross them. The top grid joins every partition's M6 pins through M7,
+Bumps stand on a 50 um pitch over the whole die, in north-south lines that alternate between VDD
+and VSS. On the 678.24 x 339.12 um die, 13 lines of 6 bumps give 42 VDD and 36 VSS bumps. The
+top grid uses M8 and M9 for power only. M9 straps run under the bump lines and are as wide as a
+bump pad, and each bump feeds the straps under its pad. M8 straps cross them. The top grid joins every partition's M6 pins through M7,
 and M7 lands on every partition M6 strap at a pitch of 12 um or less. The partition grid has M1
 rails under M2 rails, M5 straps in pairs of 0.216 um every 2.7 um, and M6 straps in pairs of
 0.576 um every 2.7 um, with its pins on M6. The M6 pairs take 1.25 um in 2.7 um and leave the rest of
@@ -1489,7 +1499,7 @@ Sizes and margins
        not depend on it.
    * - South-edge pins
      - 3,088
-     - 8 x 197 + 8 x 189, at 0.20 um each on a 630.72 um edge.
+     - 8 x 197 + 8 x 189, at 0.192 um each on a 678.24 um edge.
    * - North-edge pins
      - 153
      - 5 clocks and resets, 81 APB, 67 test.

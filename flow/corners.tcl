@@ -56,6 +56,13 @@ proc time_scan_paths {} {
   set late_budget [expr {max(0.0, $core_period - $time_left)}]
   set_input_delay {*}[at_mean_arrival clk] -max $late_budget [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+  # The functional constraints bound paths from the core clock into the APB domain by one core
+  # period without clock latency, and scan_en, clocked here by clk, would take that bound to the
+  # APB registers with the tree's whole latency charged to it. In capture those registers run on
+  # the test clock like all others, and in shift scan_en has the shift period.
+  if {[llength [get_clocks -quiet pclk]] > 0} {
+    set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+  }
 }
 
 # Latency of the clock's rising edge at a pin at one corner, midway between early and late

@@ -181,6 +181,10 @@ report_stage 7_cts_tree
 # inside a partition worse than the partition's own timing.
 repair_design
 repair_timing -setup
+# A level may let hold repair use the kit's delay cells (its settings say why).
+if {[info exists hold_delay_cells]} {
+  unset_dont_use $hold_delay_cells
+}
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

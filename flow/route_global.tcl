@@ -15,8 +15,13 @@ set_global_routing_layer_adjustment $route_layers 0.25
 
 # A route of every net, with its overflow: the tracks that the busiest gcell edges lack, summed
 proc route_all_nets {report} {
+  global route_allow_congestion
+  set options {}
+  if {[info exists route_allow_congestion] && $route_allow_congestion} {
+    lappend options -allow_congestion
+  }
   utl::teeStringBegin
-  global_route -congestion_report_file $report -verbose
+  global_route -congestion_report_file $report -verbose {*}$options
   set log [utl::teeStringEnd]
   if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $log -> overflow]} {
     fail "no overflow figure in the global route's report"
@@ -32,6 +37,10 @@ report_stage 8_route_global_first [list route_overflow $first_overflow]
 # Repair on the routed wires, then the routes again for the nets that repair touched
 repair_design
 repair_timing -setup
+# A level may let hold repair use the kit's delay cells (its settings say why).
+if {[info exists hold_delay_cells]} {
+  unset_dont_use $hold_delay_cells
+}
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

@@ -85,8 +85,10 @@ proc report_gaps {banks} {
     set gaps {}
     for {set i 0} {$i + 1 < [llength $edges]} {incr i 2} {
       set gap [expr {[lindex $edges [expr {$i + 1}]] - [lindex $edges $i]}]
-      if {$gap > $max_gap + 1e-6} {
-        fail "a gap of $gap um along $axis is wider than $max_gap um"
+      # The first and last gap of each axis are strips to the die's edge; the rest are channels.
+      set is_channel [expr {$i > 0 && $i + 2 < [llength $edges]}]
+      if {$is_channel && $gap > $max_gap + 1e-6} {
+        fail "a channel of $gap um along $axis is wider than $max_gap um"
       }
       lappend gaps [format %.3f $gap]
     }
@@ -175,13 +177,12 @@ place_edge $north_pins north $north_pin_layers $north_first $north_pin_pitch
 # Placement guides
 # Each crossbar closes a one-cycle loop from its queue heads through its arbiters to the pops, and
 # the request loop runs through the ingress queues, so the crossbars, the port queues and the
-# release collection stay together over the port end: the south strip under u_bank0 and u_bank1,
-# the channel between them, and the west half of the spine. The guide is as large as that, so
-# that the south strip, which also takes the compute ports' pins, keeps room for their wires.
-# The link stages stand at their own pins: the south strip under u_bank2 and u_bank3 and the
-# lower halves of the channels beside u_bank2. The long-haul registers between these and the
-# partitions are left free, so that they settle between their ends. The guides hold for global
-# placement only.
+# release collection stay together over the port end: the pin-edge strip under the compute ports'
+# pins, and the west strip up to the spine. The link stages stand at their own pins: the pin-edge
+# strip under the links' pins and the east strip up to the spine. The channels beside u_bank1
+# carry the crossbars' buses north, so global placement puts no cell in their lower halves. The
+# long-haul registers between the port end and the partitions are left free, so that they settle
+# between their ends. The guides and keep-outs hold for global placement only.
 proc box_of {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
@@ -216,18 +217,37 @@ lassign [box_of u_bank3] - - last_x1 -
 lassign [box_of u_bank4] - north_y0 - -
 set middle_y  [expr {($south_y0 + $south_y1) / 2}]
 
-set crossbars [guide crossbars [list \
-  [list $west_x0 [$core yMin] $next_x1 $south_y0] \
-  [list $west_x1 $south_y0 $next_x0 $south_y1] \
-  [list [$core xMin] $south_y1 [expr {[$core xMax] / 2}] $north_y0]]]
-
-set links_boxes [list [list $next_x1 [$core yMin] $last_x1 $south_y0]]
-foreach pair {{u_bank1 u_bank2} {u_bank2 u_bank3}} {
-  lassign [box_of [lindex $pair 0]] - - channel_x0 -
-  lassign [box_of [lindex $pair 1]] channel_x1 - - -
-  lappend links_boxes [list $channel_x0 $south_y0 $channel_x1 $middle_y]
+# The port end and the link end meet midway between the last compute-port pin and the first link pin.
+proc port_end_split {} {
+  set last_port_x 0
+  set first_link_x ""
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set box [$bterm getBBox]
+    if {[string match cu* [$bterm getName]]} {
+      set last_port_x [expr {max($last_port_x, [$box xMax])}]
+    } elseif {[string match mem* [$bterm getName]]} {
+      set first_link_x [expr {$first_link_x eq "" ? [$box xMin] : min($first_link_x, [$box xMin])}]
+    }
+  }
+  if {$first_link_x eq "" || $first_link_x <= $last_port_x} {
+    fail "the link pins do not follow the compute-port pins"
+  }
+  return [expr {($last_port_x + $first_link_x) / 2}]
 }
-set links [guide links $links_boxes]
+set split_x [port_end_split]
+lassign [box_of u_bank2] bank2_x0 - - -
+
+set crossbars [guide crossbars [list \
+  [list [$core xMin] [$core yMin] $split_x $south_y0] \
+  [list [$core xMin] $south_y0 $west_x0 $south_y1]]]
+set links [guide links [list \
+  [list $split_x [$core yMin] [$core xMax] $south_y0] \
+  [list $last_x1 $south_y0 [$core xMax] $north_y0]]]
+
+# Keep-outs over the lower halves of the channels beside u_bank1, for global placement
+foreach {channel_x0 channel_x1} [list $west_x1 $next_x0 $next_x1 $bank2_x0] {
+  odb::dbBlockage_create $block $channel_x0 $south_y0 $channel_x1 $south_y1
+}
 
 set units [dict create \
   $crossbars {u_xbar_req.* u_xbar_rsp.* u_port*.* u_release.*} \

@@ -18,29 +18,33 @@ set partition_columns 4
 set partition_rows 2
 set macro_orientations {R0 MX}
 
-# Channels and strips, each at most 12 um. A partition's pins stand on its own M5 tracks, so
-# every partition's x is a whole number of M5 tracks (0.048 um) from the die's origin. The west
-# strip and the column pitch are therefore the widest that keep to that grid; the strips along x
-# are whole rows.
+# Channels between partitions, each at most 12 um. A partition's pins stand on its own M5 tracks,
+# so every partition's x is a whole number of M5 tracks (0.048 um) from the die's origin. The
+# column pitch is therefore the widest that keeps to that grid; the strips along x are whole rows.
 set max_gap       12.0
 set m5_pitch      0.048
 proc on_m5_grid {width} {
   global m5_pitch
   return [expr {int(($width + 1e-9) / $m5_pitch) * $m5_pitch}]
 }
-set west_strip    [on_m5_grid $max_gap]
 set column_pitch  [on_m5_grid [expr {$partition_width + $max_gap}]]
 set channel_width [expr {$column_pitch - $partition_width}]
-# The south strip holds the port and link stages and the spine the long haul: 44 rows each, the
-# most under 12 um. The north strip holds only the APB, control and test logic: 20 rows.
-set south_strip   11.88
+# The pin-edge strip holds the port and link stages, the crossbars and the release collection:
+# 132 rows, 35.64 um. With the 44 rows of the first floorplan (11.88 um, the channels' width) the
+# top did not route: global routing left 194,847 tracks of overflow at the foot of the channel
+# between u_bank0 and u_bank1, where that logic crowded (runs/solleret_l2/route_global_6b42b92.rst).
+# The spine holds the long haul: 44 rows, the most under 12 um. The north strip holds only the
+# APB, control and test logic: 20 rows.
+set south_strip   35.64
 set spine_width   11.88
 set north_strip   5.4
 set row_pitch     [expr {$partition_height + $spine_width}]
 
-# Die 2:1, long edge south; the east strip takes what the width leaves.
+# Die 2:1, long edge south. The width that the partitions and channels leave goes half to the
+# west strip and half to the east strip, on the M5 grid.
 set die_height  [expr {$south_strip + 2 * $partition_height + $spine_width + $north_strip}]
 set die_width   [expr {2 * $die_height}]
+set west_strip  [on_m5_grid [expr {($die_width - $partition_columns * $partition_width - ($partition_columns - 1) * $channel_width) / 2}]]
 set east_strip  [expr {$die_width - $west_strip - $partition_columns * $partition_width - ($partition_columns - 1) * $channel_width}]
 
 # Core: four sites and one row inside the die on each side, so that the rails at the core's
@@ -57,6 +61,9 @@ set macro_halo 0.27
 
 # Routing to M7; M8 and M9 carry only power
 set route_layers M2-M7
+# Global routing hands its routes to the detailed router even where they still overflow; the
+# router's markers then count what is left. The top's first pass to GDS runs so.
+set route_allow_congestion 1
 
 # Pins. The south edge takes a pin every 0.192 um (four M5 tracks, three M7 tracks), centred,
 # alternating between M5 and M7, so each layer holds a pin every 0.384 um. The north edge takes a
@@ -124,10 +131,17 @@ set pdn_rail_width  0.018
 set m8_resistance   8.4e-3
 set m9_resistance   8.9e-3
 
-# Global placement. The channels and strips are 12 um wide and carry every bus between the pins
-# and the partitions, so placement spreads cells where the routes crowd.
-set place_density 0.6
+# Global placement. The channels are 12 um wide and carry every bus between the pin-edge strip
+# and the spine, so placement spreads cells where the routes crowd, and packs none denser than
+# 40%: at 60% the crossbars gathered in the pin-edge strip's middle and global routing overflowed
+# there.
+set place_density 0.4
 set place_routability_driven 1
+
+# Hold repair may use the kit's delay cells, which the layout steps otherwise leave out with
+# the other cells of the smallest drive: they give more delay for their area than buffers. With
+# buffers alone, the top's hold repair took 10.33% of cell area, over the limit of 10%.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Scan: 32 chains, each through one bank segment and one piece of the top's own flops
 set scan_chains 32

@@ -142,9 +142,12 @@ copy $top $work/top_no_m9.def "    NEW M9 1600 + SHAPE STRIPE ( 25000 270 ) ( 25
 expect fail utilization solleret_l2_routing_layer_faults "fails on a top grid without M9" CHECK_DEF=$work/top_no_m9.def
 
 # Channels and aspect
-copy $top $work/wide_channel.def "- u_bank3 l2_bank + FIXED ( 100000 10000 )" "- u_bank3 l2_bank + FIXED ( 97000 10000 )" \
-  "- u_bank7 l2_bank + FIXED ( 100000 40000 )" "- u_bank7 l2_bank + FIXED ( 97000 40000 )"
-expect fail channels solleret_l2_channel_max_um "fails on an east strip of 13 um" CHECK_DEF=$work/wide_channel.def
+copy $top $work/wide_channel.def "- u_bank3 l2_bank + FIXED ( 100000 10000 )" "- u_bank3 l2_bank + FIXED ( 103000 10000 )" \
+  "- u_bank7 l2_bank + FIXED ( 100000 40000 )" "- u_bank7 l2_bank + FIXED ( 103000 40000 )"
+expect fail channels solleret_l2_channel_max_um "fails on a channel of 13 um between u_bank2 and u_bank3" \
+  CHECK_DEF=$work/wide_channel.def
+copy $top $work/wide_spine.def "- u_bank4 l2_bank + FIXED ( 10000 40000 )" "- u_bank4 l2_bank + FIXED ( 10000 43000 )"
+expect fail channels solleret_l2_channel_max_um "fails on a spine of 13 um above u_bank0" CHECK_DEF=$work/wide_spine.def
 copy $top $work/tall.def "DIEAREA ( 0 0 ) ( 130000 65000 )" "DIEAREA ( 0 0 ) ( 130000 67000 )"
 expect fail channels solleret_l2_die_aspect "fails on a die of 130 x 67 um" CHECK_DEF=$work/tall.def
 expect cannot channels - "cannot run on the bank" CHECK_DEF=$bank
