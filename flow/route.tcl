@@ -9,16 +9,31 @@ set report_dir $build_dir/reports
 set bottom_layer [lindex [split $route_layers -] 0]
 set top_layer    [lindex [split $route_layers -] 1]
 file delete $report_dir/route_drc.rpt
+set route_options {}
+if {[info exists route_time_limit_s]} {
+  lappend route_options -droute_time_limit $route_time_limit_s
+}
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $report_dir/route_drc.rpt -verbose 1
+  -output_drc $report_dir/route_drc.rpt -verbose 1 {*}$route_options
+
+# A route that stops with violations, because their count no longer falls, goes on from its
+# wires in a second call, which may close it.
+proc violations_in {report} {
+  if {![file exists $report]} {
+    fail "the router wrote no report of its violations"
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+if {[violations_in $report_dir/route_drc.rpt] > 0} {
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $report_dir/route_drc.rpt -verbose 1 {*}$route_options
+}
 
 # The router's markers left at its end, one entry each in its report
-if {![file exists $report_dir/route_drc.rpt]} {
-  fail "the router wrote no report of its violations"
-}
-set channel [open $report_dir/route_drc.rpt]
-set router_violations [regexp -all -line {^violation type:} [read $channel]]
-close $channel
+set router_violations [violations_in $report_dir/route_drc.rpt]
 
 # Antenna rules come from the technology LEF. ASAP7's gives none, and its library has no diode,
 # so nothing is repaired; the check still runs and stops the stage on any violation.
@@ -40,7 +55,15 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 
 # Timing on extracted wires; the SPEF goes to the level above with the views.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# A route that the router left with violations still gets its parasitics, so that a first pass
+# reaches the views and sign-off, which judges the layout itself; the count stands in the stage's
+# report.
+set extraction_options {}
+if {$router_violations > 0} {
+  puts "route: $router_violations router violations left; parasitics are extracted over their faults"
+  lappend extraction_options -allow_connection_faults
+}
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 report_stage final [list router_violations $router_violations]

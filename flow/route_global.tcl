@@ -36,7 +36,10 @@ report_stage 8_route_global_first [list route_overflow $first_overflow]
 
 # Repair on the routed wires, then the routes again for the nets that repair touched
 repair_design
-repair_timing -setup
+# A level may leave setup to later stages (its settings say why).
+if {![info exists route_global_setup_repair] || $route_global_setup_repair} {
+  repair_timing -setup
+}
 # A level may let hold repair use the kit's delay cells (its settings say why).
 if {[info exists hold_delay_cells]} {
   unset_dont_use $hold_delay_cells

@@ -77,6 +77,12 @@ proc write_abstract {path} {
 }
 
 if {$corner eq "ss"} {
-  write_abstract $view_dir/$level.lef
+  # A level with a supply pin layer is a partition, whose abstract the level above reads. The top
+  # has none; its abstract closes every layer, which no level reads.
+  if {[info exists pdn_pin_layer]} {
+    write_abstract $view_dir/$level.lef
+  } else {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+  }
   write_verilog -remove_cells [list $tap_master FILLER*] $view_dir/$level.v
 }

@@ -30,12 +30,14 @@ proc on_m5_grid {width} {
 set column_pitch  [on_m5_grid [expr {$partition_width + $max_gap}]]
 set channel_width [expr {$column_pitch - $partition_width}]
 # The pin-edge strip holds the port and link stages, the crossbars and the release collection:
-# 132 rows, 35.64 um. With the 44 rows of the first floorplan (11.88 um, the channels' width) the
+# 176 rows, 47.52 um. With the 44 rows of the first floorplan (11.88 um, the channels' width) the
 # top did not route: global routing left 194,847 tracks of overflow at the foot of the channel
 # between u_bank0 and u_bank1, where that logic crowded (runs/solleret_l2/route_global_6b42b92.rst).
+# At 35.64 um the first global route left 18,082 tracks and detailed routing 10,486 violations;
+# at 47.52 um, 3,406 tracks and 1,739 violations (runs/solleret_l2/floorplan_4ec021e.rst).
 # The spine holds the long haul: 44 rows, the most under 12 um. The north strip holds only the
 # APB, control and test logic: 20 rows.
-set south_strip   35.64
+set south_strip   47.52
 set spine_width   11.88
 set north_strip   5.4
 set row_pitch     [expr {$partition_height + $spine_width}]
@@ -48,13 +50,16 @@ set west_strip  [on_m5_grid [expr {($die_width - $partition_columns * $partition
 set east_strip  [expr {$die_width - $west_strip - $partition_columns * $partition_width - ($partition_columns - 1) * $channel_width}]
 
 # Core: four sites and one row inside the die on each side, so that the rails at the core's
-# edge stay inside the die.
+# edge stay inside the die. Along the pin edge the core starts nine rows up: the 3,088 pins stand
+# 0.192 um apart, and their wires need a band free of cells to turn toward their buffers. With the
+# core one row from the edge, the detailed router left 1,739 violations, 392 of them shorts, and
+# 178 of those within 10 um of the pin edge.
 set site_width    0.054
 set row_height    0.27
 set core_margin_x [expr {4 * $site_width}]
-set core_margin_y $row_height
+set core_margin_y [expr {9 * $row_height}]
 set core_width    [expr {$die_width - 2 * $core_margin_x}]
-set core_height   [expr {$die_height - 2 * $core_margin_y}]
+set core_height   [expr {$die_height - $core_margin_y - $row_height}]
 
 # Rows stop one row height short of a partition.
 set macro_halo 0.27
@@ -64,6 +69,12 @@ set route_layers M2-M7
 # Global routing hands its routes to the detailed router even where they still overflow; the
 # router's markers then count what is left. The top's first pass to GDS runs so.
 set route_allow_congestion 1
+# Repair on global routes adds no setup buffers at the top: with it, the pin-edge strip of 47.52 um
+# grew by 30,000 cells, the overflow from 3,406 tracks to 16,808, and setup got worse (-196 to
+# -360 ps); without it, the overflow ended at 13,533. Setup stays open in this pass.
+set route_global_setup_repair 0
+# The detailed router of the top may take up to 45 minutes while its count of violations falls.
+set route_time_limit_s 2700
 
 # Pins. The south edge takes a pin every 0.192 um (four M5 tracks, three M7 tracks), centred,
 # alternating between M5 and M7, so each layer holds a pin every 0.384 um. The north edge takes a
@@ -133,9 +144,10 @@ set m9_resistance   8.9e-3
 
 # Global placement. The channels are 12 um wide and carry every bus between the pin-edge strip
 # and the spine, so placement spreads cells where the routes crowd, and packs none denser than
-# 40%: at 60% the crossbars gathered in the pin-edge strip's middle and global routing overflowed
-# there.
-set place_density 0.4
+# 30%. At 60% the crossbars gathered in the pin-edge strip's middle and global routing overflowed
+# there; at 40% the detailed router left 239 violations, and at 30% 51, all in the spine by
+# u_bank1 (scratch runs of runs/solleret_l2/floorplan_4ec021e.rst).
+set place_density 0.3
 set place_routability_driven 1
 
 # Hold repair may use the kit's delay cells, which the layout steps otherwise leave out with
