@@ -8,7 +8,8 @@ source [file join [file dirname [info script]] common.tcl]
 
 set slack_limit_ps 0.0
 # Drivers without parasitics after every SPEF is read. Each one is listed; a few are expected
-# where a constant or an unused output has no wire to extract.
+# where a constant has no wire to extract. A driver that loads nothing, such as a full adder's
+# unused carry in each of the eight banks, times no path and is listed apart, not counted.
 set unannotated_limit 20
 set report_path_count 20
 
@@ -156,6 +157,19 @@ proc unannotated_drivers {} {
   return [list $unannotated $partial $text]
 }
 
+# Load pins of the net that a driver pin drives; a pin that can't be found counts as loaded.
+proc driver_loads {pin_name} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+  if {[llength $pin] != 1} {
+    return 1
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] != 1} {
+    return 0
+  }
+  return [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+}
+
 proc read_level_spef {spef path} {
   if {$path eq ""} {
     lassign [captured [list read_spef $spef]] failed result text
@@ -255,8 +269,22 @@ if {[catch {
       note "[level_spef $partition] under $instance: [dict get $spef_nets $partition] nets read, [expr {$before - $unannotated}] more drivers annotated"
     }
   }
-  note "without parasitics: $unannotated drivers, and $partial drivers with some loads off their network"
-  report_faults [lmap line [lsearch -all -inline -not [split [string trim $text] \n] Found*] { string cat "no parasitics at " [string trim $line] }]
+  set unloaded {}
+  set loaded {}
+  foreach line [lsearch -all -inline -not [split [string trim $text] \n] Found*] {
+    set pin_name [string trim $line]
+    if {[driver_loads $pin_name] == 0} {
+      lappend unloaded $pin_name
+    } else {
+      lappend loaded $pin_name
+    }
+  }
+  note "without parasitics: $unannotated drivers, [llength $unloaded] of them with no load, and $partial drivers with some loads off their network"
+  if {[llength $unloaded] > 0} {
+    note "drivers with no load, not counted: [lrange $unloaded 0 9][expr {[llength $unloaded] > 10 ? " and [expr {[llength $unloaded] - 10}] more" : ""}]"
+  }
+  report_faults [lmap pin_name $loaded { string cat "no parasitics at " $pin_name }]
+  set unannotated [llength $loaded]
   if {$unannotated > $unannotated_limit || $partial > $unannotated_limit} {
     cannot_run "$unannotated drivers without parasitics and $partial partly without, more than $unannotated_limit"
   }

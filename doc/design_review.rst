@@ -157,9 +157,12 @@ that the run exists or is scheduled but has not yet been seen to pass on the des
      - The crossbars and the port queues sit together over the port end of the die. The long haul to
        the banks is separate credited stages, with a spare stage if placement needs it.
      - Placed timing of the top at SS on the arbitration paths, with their wire lengths.
-     - passed at placement: every request and response arbiter's loop has 68 to 125 ps of slack over
-       214 to 345 um of wire (``arbitration.rpt``, flow 6b42b92). The top is not routed, so routed
-       timing of the loops is open.
+     - open: on the 12 um floorplan every loop had 68 to 125 ps of slack at placement over 214 to
+       345 um of wire (``arbitration.rpt``, flow 6b42b92), but that top did not route. On the routed
+       top of flow 7d557a2 setup misses by 337 ps at SS: the request loop ends at the ingress
+       queues' clock-gate enables, clocked 250 to 370 ps before the flops they gate, and the
+       ports' inputs reach entries placed far from their pins
+       (``runs/solleret_l2/floorplan_4ec021e.rst``).
    * - SR-1
      - After a capture, shifting resumes with the phase count wherever the capture left it, so the
        next burst starts on a later phase and the chains shift out of order.

@@ -1307,7 +1307,7 @@ Floorplan
 Die and rows
 ------------
 
-The die is a 2:1 rectangle, 678.24 x 339.12 um, with its long edge south. Two rows of four
+The die is a 2:1 rectangle, 702.00 x 351.00 um, with its long edge south. Two rows of four
 partitions fill it. The south row holds ``u_bank0`` to ``u_bank3`` from west to east, unmirrored. The
 north row holds ``u_bank4`` to ``u_bank7``, mirrored about x, so every partition's pin edge faces the
 spine between the rows.
@@ -1321,9 +1321,9 @@ spine between the rows.
    * - Partition
      - 143.05 x 143.10 um, a core of 2,641 sites by 528 rows (142.61 x 142.56 um)
    * - Width
-     - 4 x 143.05 + 34.99 (west strip) + 3 x 11.99 (channels) + 35.08 (east strip) = 678.24 um, twice the height
+     - 4 x 143.05 + 46.90 (west strip) + 3 x 11.99 (channels) + 46.94 (east strip) = 702.00 um, twice the height
    * - Height
-     - 35.64 (pin-edge strip) + 2 x 143.10 + 11.88 (spine) + 5.40 (north strip) = 339.12 um
+     - 47.52 (pin-edge strip) + 2 x 143.10 + 11.88 (spine) + 5.40 (north strip) = 351.00 um
    * - Channels between partitions
      - 12 um at most: 11.99 um between columns, 11.88 um for the spine
 
@@ -1341,8 +1341,10 @@ top's own logic is 37,600 cells, twice the estimate that sized the strips, and g
 194,847 tracks of overflow, 16% of the die, at the foot of the channel between ``u_bank0`` and
 ``u_bank1`` (``runs/solleret_l2/route_global_6b42b92.rst``). The requirements bound the top's
 channels at 12 um, and the channels between partitions keep to that. The strips along the die's
-edges are wider: the pin-edge strip is 35.64 um, and the west and east strips take the width that
-the 2:1 die then leaves, about 35 um each. The die grows by 16% in area.
+edges are wider: the pin-edge strip is 47.52 um, and the west and east strips take the width that
+the 2:1 die then leaves, about 46.9 um each. The die grows by 24% in area. Its rows start 2.43 um
+above the pin edge, so that the pins' wires turn toward their buffers in a band free of cells. The
+runs that set these widths are in ``runs/solleret_l2/floorplan_4ec021e.rst``.
 
 Top wires cross partitions on M7, and on M6 between the partition's straps, so the partition
 abstracts show the M6 straps as drawn. An unbuffered 140 um crossing on M7 costs about 20 ps.
@@ -1355,7 +1357,7 @@ Pins
 
 The south edge carries, from west to east, ``cu0`` to ``cu7`` and then ``mem0`` to ``mem7``, each
 port bit-contiguous in the order of its port list, bits LSB first. Its 3,088 pins need about 593 um
-at 0.192 um a pin, centred on the 678.24 um edge. The north edge carries the clocks, resets, APB, test
+at 0.192 um a pin, centred on the 702.00 um edge. The north edge carries the clocks, resets, APB, test
 and scan pins, 153 in all. The pin order is committed as a generated list beside this
 specification, and the floorplan reads it.
 
@@ -1395,7 +1397,7 @@ Grid
 ----
 
 Bumps stand on a 50 um pitch over the whole die, in north-south lines that alternate between VDD
-and VSS. On the 678.24 x 339.12 um die, 13 lines of 6 bumps give 42 VDD and 36 VSS bumps. The
+and VSS. On the 702.00 x 351.00 um die, 14 lines of 7 bumps give 49 VDD and 49 VSS bumps. The
 top grid uses M8 and M9 for power only. M9 straps run under the bump lines and are as wide as a
 bump pad, and each bump feeds the straps under its pad. M8 straps cross them. The top grid joins every partition's M6 pins through M7,
 and M7 lands on every partition M6 strap at a pitch of 12 um or less. The partition grid has M1
@@ -1499,7 +1501,7 @@ Sizes and margins
        not depend on it.
    * - South-edge pins
      - 3,088
-     - 8 x 197 + 8 x 189, at 0.192 um each on a 678.24 um edge.
+     - 8 x 197 + 8 x 189, at 0.192 um each on a 702.00 um edge.
    * - North-edge pins
      - 153
      - 5 clocks and resets, 81 APB, 67 test.

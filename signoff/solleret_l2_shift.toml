@@ -102,12 +102,46 @@ from = ["scan_en"]
 modes = ["func", "shift"]
 reason = "scan_en is held low in functional mode and high through a shift burst; capture times it as a port"
 
-# Scan is stitched after placement.
+# Inputs that the interface defines and the design reads nowhere.
+[[allow]]
+what = "unread_input"
+names = ["cu0_req_addr[0]", "cu0_req_addr[1]", "cu0_req_addr[2]", "cu1_req_addr[0]", "cu1_req_addr[1]", "cu1_req_addr[2]",
+         "cu2_req_addr[0]", "cu2_req_addr[1]", "cu2_req_addr[2]", "cu3_req_addr[0]", "cu3_req_addr[1]", "cu3_req_addr[2]",
+         "cu4_req_addr[0]", "cu4_req_addr[1]", "cu4_req_addr[2]", "cu5_req_addr[0]", "cu5_req_addr[1]", "cu5_req_addr[2]",
+         "cu6_req_addr[0]", "cu6_req_addr[1]", "cu6_req_addr[2]", "cu7_req_addr[0]", "cu7_req_addr[1]", "cu7_req_addr[2]"]
+reason = "byte address bits [2:0] are ignored, since the mask names the bytes ('Solleret-L2 interface', compute ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]",
+         "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+         "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+         "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register holds more than bits 7:0 (INJECT_BANKS); CTRL reads bits 1:0 and ignores the rest ('Solleret-L2 interface', APB)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the register file starts a transfer in its setup cycle on psel, and raises pready in the access cycle that follows; penable adds nothing to that"
+
+# The stitching orders the top's flops by place, so a chain may end on an APB register, whose
+# output then reaches a scan_out pin. Only a tester reads scan_out, in shift, after sclk0
+# (integration notes, Scan chains and phases); in functional mode the pin carries no data.
+[[crossing]]
+scheme = "other"
+from = ["u_apb.*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "scan_out is read only by a tester in shift; in functional mode it carries no data, whichever domain ends a chain"
+
+# Scan is stitched after placement. The stitching also wires each partition's four scan_in pins,
+# which the synthesized netlist ties to 0, to the ends of the top's chain pieces; with scan_en at 0
+# the bank reads them nowhere (its own equivalence check, with its scan ports inserted, holds that).
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "l2_bank/scan_in[0]" = 0, "l2_bank/scan_in[1]" = 0, "l2_bank/scan_in[2]" = 0, "l2_bank/scan_in[3]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, partition scan inputs included"
 
 # Shift peak power: the bench's shift run, with every functional clock gate open (scan_en is their
 # test enable), over the first shift burst, which the run prints: forty test-clock cycles, ten

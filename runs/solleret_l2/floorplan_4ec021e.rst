@@ -173,3 +173,49 @@ the global routes. The latest registers are ingress entries behind their clock g
 buffers deep, and the gate is clocked 250 to 370 ps before the flops it gates. The request
 arbitration loop ends at those gates' enables (DR-13), so this early clock costs the loop most of
 its miss.
+   * - E: B2 with the cell-free band along the pins, placement density 0.3
+     - n/a
+     - 4,529, 7,377 (88,569 cells)
+     - -425.2 after hold repair, hold -3.4 FF
+     - 51 after 24 rounds, all in the spine by ``u_bank1``; final setup -336.9 ps SS on extracted wires
+
+Run E's floorplan, with a second call of the router, is flow commit 7d557a2.
+
+The routed top of 7d557a2
+-------------------------
+
+``make solleret_l2`` built the top to GDS. Figures from ``build/solleret_l2/reports/final.txt``
+and the own checks (``make checks``):
+
+.. code-block:: text
+
+   router_violations 44 after two calls: 34 shorts, 9 end-of-line and 1 cut spacing, all in the
+                     spine between x 305 and 338 um, y 191 and 202 um
+   setup_wns_slow_ps -337.3   setup_tns_slow_ps -103028.0   hold_wns_fast_ps -3.2
+   skew_slow_ps 57.1   latency_slow_ps 639.5   logic_cells 88,569   logic_area_um2 11,526.1
+   solleret_l2_hold_buffer_area_pct 8.13 %   solleret_l2_slvt_share_pct 10.31 %
+   solleret_l2_channel_max_um 11.994 um      solleret_l2_die_aspect 2.0000 (702.00 x 351.00 um)
+   solleret_l2_scan_chain_spread_pct 0.12 %  32 chains, pin order and layers pass
+
+The picture ``final.png`` beside this record is ``build/solleret_l2/pictures/final.png`` scaled to
+900 pixels; ``placed.png`` is the placement of the same build.
+
+Flat timing across both levels (``make flat-timing``: the top's and each bank's routed netlist and
+SPEF, eight banks linked flat), worst path of each mode and corner:
+
+.. code-block:: text
+
+   func    SS  setup -293.7  u_xbar_req.haul_payload[574] -> scan_out[16]
+               (next: cu7_req_valid -> u_port7.u_ingress.gen_entry[0] clock gate, -290.0)
+   func    FF  hold   -3.2
+   shift   SS  setup -117.9  rst_n -> cu0_req_ready (output timed on sclk0)
+   shift   FF  hold  -28.0   u_apb.prdata_q[5] -> u_ctrl.cmd_read_data[5]
+   capture SS  setup -229.5  scan_en -> u_bank3/u_input.entries[5][101]
+   capture SS  hold  -48.1
+
+The 88 drivers that flat timing found without parasitics are one full adder's unused carry output
+in each of eleven places of each bank: they load nothing. The check now lists such drivers apart
+and counts only drivers with loads.
+
+``make shiftsim-solleret_l2`` flushed all 32 chains on the final netlists of both levels, on the
+staggered phases, with both captures: 32 of 32 pass.
