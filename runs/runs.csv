@@ -6,3 +6,5 @@ route_global_6b42b92,solleret_l2,5a763fa,global route stopped on congestion (GRT
 signoff_6b42b92,l2_bank,5a763fa,whole sign-off; fails mutants and record,57.1,0.0,9.7,0,0 router; 0 deck (45 of 225 windows),3811.7,runs/l2_bank/signoff_6b42b92.rst
 shift_ir_6b42b92,l2_bank,5a763fa,sign-off power and ir on the shift workload; 9.59 mW and 0.15% drop,,,,,,,runs/l2_bank/signoff_6b42b92.rst
 signoff_top_6b42b92,solleret_l2,5a763fa,whole sign-off on the unrouted top; 7 passed; layout checks stop on the missing final DEF,,,,,,,runs/solleret_l2/route_global_6b42b92.rst
+route_4ec021e,solleret_l2,5a763fa,detailed route; 10486 router violations; extraction refused,-249.2,-39950.8,-41.1,24802,10486 router,,runs/solleret_l2/floorplan_4ec021e.rst
+signoff_7d557a2,solleret_l2,5a763fa,whole sign-off on the routed top; timing and layout items open,-283.1,,-0.1,7377,44 router; 6330 deck (512 of 2556 windows),11526.1,runs/solleret_l2/floorplan_4ec021e.rst

@@ -219,3 +219,32 @@ and counts only drivers with loads.
 
 ``make shiftsim-solleret_l2`` flushed all 32 chains on the final netlists of both levels, on the
 staggered phases, with both captures: 32 of 32 pass.
+
+Whole sign-off run of the routed top
+------------------------------------
+
+``signoff run signoff/solleret_l2.toml -j 8`` ran on the build of flow commit 7d557a2, with the
+sign-off configuration and pending list of the commit that follows it (the pending list was then
+brought up to date with this run's results). Items in the order they ended:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, bench, design, equiv, coverage, rtl, gatesim, grid, placement,
+         mutants, macros, crossings, power (4 of 5 items; the fifth was a stale pending row),
+         parasitics, electrical, corners (each likewise)
+   N/A   antenna      the kit has no antenna rules
+   OPEN  lvs          6 of 7: 33 shorts
+   OPEN  drc          3 of 6: 6,308 M4.W.3, 21 V1.S.3, 1 V6.S.1-2-3 in 512 of 2,556 windows
+   OPEN  slack        41 of 54:
+         output_setup/func/SS  -288.6 ps  u_xbar_req.haul_payload[574] -> scan_out[16]
+         setup/func/SS         -283.1 ps  cu7_req_valid -> u_port7.u_ingress.gen_entry[0] gate ENA,
+                                          1,427 of 28,190 endpoints
+         setup/func/TT          -37.3 ps  the same path
+         hold/func/FF            -0.1 ps  u_xbar_req.xbar_payload[677] -> a response queue SI
+         output_setup/shift/SS -113.7 ps  rst_n -> cu0_req_ready
+         hold/shift/SS         -143.6 ps  scan_in[9] -> u_bank2/scan_in[1], 60 endpoints
+         hold/capture/SS        -47.0 ps  u_ctrl.cmd_read_data[13] -> u_apb.prdata_q[13] SI
+
+``signoff run signoff/solleret_l2_shift.toml --only power,ir`` passed both on the shift workload
+(after the bank's own shift run had written its report): 14.45 mW, static drop 0.67% (4.72 mV) for
+the top alone.
