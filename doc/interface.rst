@@ -351,9 +351,9 @@ Latency and throughput
 ----------------------
 
 Latency counts clock edges from the edge that transfers a request to the edge after which its
-answer is on the pins. A read hit without contention has a latency of 8 cycles, against a limit of
+answer is on the pins. A read hit without contention has a latency of 9 cycles, against a limit of
 11. A bench that samples at rising edges sees the request transfer at edge E and ``rsp_valid`` first
-high at edge E + 9, and reports E + 9 - E - 1 = 8.
+high at edge E + 10, and reports E + 10 - E - 1 = 9.
 
 With every port reading its own bank every cycle, all hits and ``rsp_ready`` high, eight answers
 transfer every cycle in steady state, a figure of 8.00 reads per cycle over any window of 500 cycles

@@ -16,11 +16,11 @@ interface', and the review findings and their fixes are in 'Solleret-L2 design r
 rest on 'Solleret-L2 requirements', 'Solleret-L2 architecture' and 'Solleret-L2 design review'.
 
 A short example shows the flow. Compute unit 2 reads the word at byte address 0x0000_0123_4540.
-Address bits [8:6] are 5, so the request goes to bank 5. The port accepts it at edge 0, the arbiter
-for bank 5 grants it at edge 1, it travels the spine at edge 2 and lands in bank 5's input queue at
-edge 3. The bank reads the four tags of set 0x2A at edge 4 and the data chunk at edge 5, and sends
-the word back at edge 6. The response queue for bank 5 takes it at edge 7 and port 2's egress
-register drives it onto the pins at edge 8.
+Address bits [8:6] are 5, so the request goes to bank 5. The port's pin register accepts it at
+edge 0 and its ingress queue takes it at edge 1. The arbiter for bank 5 grants it at edge 2, it
+travels the spine at edge 3 and lands in bank 5's input queue at edge 4. The bank reads the four
+tags of set 0x2A at edge 5 and the data chunk at edge 6, and sends the word back at edge 7. The
+response queue for bank 5 takes it at edge 8 and port 2's egress drives it onto the pins at edge 9.
 
 
 Levels and units
@@ -37,9 +37,11 @@ banks. The bank partition, ``l2_bank``, is one hardened design placed eight time
    * - Unit
      - Function
    * - ``l2_port`` (x8)
-     - Ingress queue with a registered ready, read directly by the request arbiters. Opcode and mask
-       checks. RELEASE broadcast and its limit of three outstanding. Response egress, which also
-       carries the port's own error answers and RELEASE answers.
+     - Pin register, and an ingress queue of four entries read directly by the request arbiters.
+       A credit count by the pins gives the registered ready. Opcode and mask checks. RELEASE
+       broadcast and its limit of three outstanding. A response egress queue of two entries, which
+       also carries the port's own error answers and RELEASE answers, so that ``rsp_ready`` moves
+       only that queue.
    * - ``l2_xbar_req``
      - A round-robin arbiter per bank over the eight ingress queue heads, with a credit counter for
        that bank's input queue. The crossbar output register, then the long-haul register toward the
@@ -48,7 +50,7 @@ banks. The bank partition, ``l2_bank``, is one hardened design placed eight time
      - A response queue of six entries per bank, credited to that bank, and a round-robin arbiter per
        port over the eight queues into the port's egress.
    * - ``l2_release``
-     - A 2-bit count of ``rel_ack`` pulses for each port and bank.
+     - A 2-bit count of ``rel_ack`` pulses for each port and bank, behind a long-haul register.
    * - ``l2_apb``
      - The register file on the APB clock and the command handshakes into the core clock.
    * - Error counters
@@ -333,34 +335,41 @@ returned.
      - What happens
    * - 0
      - Port
-     - The request is accepted into the ingress queue, and its legality is checked on the way in.
+     - The pin register by the pins accepts the request.
    * - 1
+     - Port
+     - The ingress queue takes it, and its legality is checked on the way in.
+   * - 2
      - Request crossbar
      - The bank's arbiter grants the queue head, and the crossbar output register takes it.
-   * - 2
+   * - 3
      - Spine
      - The long-haul register takes it, with the operand residues formed from the output register.
-   * - 3
-     - Bank
-     - The input queue takes it.
    * - 4
      - Bank
-     - The four tag macros are read.
+     - The input queue takes it.
    * - 5
      - Bank
-     - One data macro is read at {set, way}, and the dirty macro beside it.
+     - The four tag macros are read.
    * - 6
      - Bank
-     - The response register takes the word, bytes outside the mask zeroed.
+     - One data macro is read at {set, way}, and the dirty macro beside it.
    * - 7
+     - Bank
+     - The response register takes the word, bytes outside the mask zeroed.
+   * - 8
      - Response crossbar
      - The response queue for that bank takes it.
-   * - 8
+   * - 9
      - Port
-     - The port's arbiter moves it into the egress register, which drives the pins.
+     - The port's arbiter moves it into the egress queue, whose head drives the pins.
 
-The limit is 11 cycles, which leaves three stages for wires or for the arbitration loops if the
-trial placement needs them. The request arbiters read the ingress queue heads directly, so the loop
+The limit is 11 cycles. The plan left three stages for wires or for the arbitration loops, and the
+pin register takes one. The routed top of flow commit 7d557a2 missed setup by up to 263 ps from
+the compute inputs to the ingress queues, which stood 270 um from their pins beside the crossbars
+(``runs/solleret_l2/timing_7d557a2.rst``). The pin register stands by the pins and gives that wire a
+whole cycle. A long-haul stage more on the request side would need two more request credits and a
+deeper bank input queue, so the remaining two stages stay unused. The request arbiters read the ingress queue heads directly, so the loop
 from queue head to arbiter, grant and pop closes in one cycle. The crossbars and the port queues
 therefore sit together over the port end of the die, as the floorplan describes.
 
@@ -1195,15 +1204,18 @@ Top
    * - Stage or queue
      - Width x depth x copies
      - Flops
+   * - Pin registers
+     - 125 x 8, with the credit counts and ready
+     - 1,050
    * - Ingress queues
-     - 126 x 2 x 8, with ready and pointers
-     - 2,050
+     - 126 x 4 x 8, with occupancy
+     - 4,070
    * - RELEASE state per port
      - outstanding count, banks reached, ids of three RELEASEs, x 8
      - 260
-   * - Egress registers
-     - 72 x 1 x 8, with arbitration state
-     - 590
+   * - Egress queues
+     - 71 x 2 x 8, with occupancy and arbitration state
+     - 1,160
    * - Crossbar output registers
      - 124 x 8, with credit counters and arbiter state
      - 1,050
@@ -1214,8 +1226,8 @@ Top
      - 74 x 6 x 8, with pointers and arbiter state
      - 3,650
    * - Release counts
-     - 2 x 64, with ``rel_ack`` registers
-     - 190
+     - 2 x 64, with long-haul and receive ``rel_ack`` registers
+     - 260
    * - Link request path
      - (long-haul 116 + queue 115 x 2, with credit return) x 8
      - 2,800
@@ -1229,14 +1241,15 @@ Top
      - registers, request and acknowledge, synchronizers, read holding
      - 140
    * - Reset and bank control
-     - synchronizers, two distribution stages, flush, inject and busy registers
-     - 30
+     - synchronizers, two distribution stages for each of 21 units and 8 banks, flush, inject and
+       busy registers
+     - 80
    * - Test clocks
      - count and ``scan_phase`` (in no chain)
      - 3
    * - **Total**
      -
-     - **about 13,100**
+     - **about 16,900**
 
 That is more than the 11,000 flops that the architecture expected. The response queues account for
 most of the difference, and their depth follows from the credit round trip derived below. The link
@@ -1463,8 +1476,8 @@ Sizes and margins
      - Value
      - Derivation
    * - Read-hit latency
-     - 8 cycles
-     - Edges 0 to 8 above. The limit is 11, so 3 cycles spare.
+     - 9 cycles
+     - Edges 0 to 9 above. The limit is 11, so 2 cycles spare.
    * - Request credits per bank
      - 6
      - The crossbar spends a credit at edge 1. The bank pops at edge 4 and its credit register
@@ -1481,13 +1494,16 @@ Sizes and margins
        cycle later, so each response queue has six entries. A queue of four held a bank to four
        reads in six cycles (run ``perf`` at commit 2300de0).
    * - Ingress queue
-     - 2
-     - A registered ready needs one entry for the request in flight, and one more keeps a stream at
-       one a cycle.
+     - 4
+     - A request takes a port credit at its accept (edge 0), enters the queue at 1, can be popped
+       at 2, and the registered pop returns the credit at 3, which the ready register shows at 4.
+       Four cycles from accept to accept, so four credits and four places keep a stream at one a
+       cycle.
    * - Egress
-     - 1
-     - The egress register drives the pins and reloads in the cycle in which its answer is taken, so
-       one entry passes one answer a cycle.
+     - 2
+     - An answer enters only while the egress queue has a free place, as its registers show at the
+       cycle's start. With one answer leaving every cycle one place is always free, so two places
+       pass one answer a cycle and ``rsp_ready`` needs no path into the crossbar.
    * - Link request credits per link
      - 2
      - A beat's credit comes back five cycles after the beat leaves the pins, so the link queue of

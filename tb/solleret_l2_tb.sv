@@ -1001,7 +1001,7 @@ module solleret_l2_tb;
   // Protocol model counterexamples, as bench cases. A spacing of s means the port accepts the second
   // request s cycles after the first, so one port's requests reach their bank s cycles apart.
   localparam int MISS_TABLE_ENTRIES = 16;
-  localparam int READ_HIT_LATENCY   = 8;
+  localparam int READ_HIT_LATENCY   = 9;
 
   task automatic space_after_accept(int port, int spacing);
     if (spacing <= 1)

@@ -1,12 +1,17 @@
-// Compute port: ingress queue, request checks, RELEASE broadcast and response egress.
-// The ingress queue head is read directly by the bank arbiters of the request crossbar.
-// An illegal request and a RELEASE answer leave through the port's own egress, which
-// alternates with the response crossbar when both wait. A RELEASE at the head requests
-// every bank it has not yet reached and leaves the queue once all eight have granted it.
+// Compute port: pin register, ingress queue, request checks, RELEASE broadcast and
+// response egress. A request accepted at the pins waits one cycle in the pin register,
+// which stands by the pins, and then enters the ingress queue, whose head the bank
+// arbiters of the request crossbar read directly. The pins' ready counts free places in
+// the pin register and the queue as credits, so it is a register near the pins. An
+// illegal request and a RELEASE answer leave through the port's own egress, which
+// alternates with the response crossbar when both wait. The egress holds two answers, so
+// rsp_ready moves only the egress queue and reaches no logic behind it. A RELEASE at the
+// head requests every bank it has not yet reached and leaves the queue once all eight
+// have granted it.
 module l2_port
   import l2_pkg::*;
 #(
-  parameter int INGRESS_DEPTH = 2
+  parameter int INGRESS_DEPTH = 4
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -40,8 +45,7 @@ module l2_port
 
   // Response crossbar
   input  logic                   xbar_pending,
-  output logic                   xbar_open,
-  output logic                   xbar_waits,
+  output logic                   xbar_take,
   input  logic [DATA_W-1:0]      xbar_data,
   input  logic [ID_W-1:0]        xbar_id,
   input  logic                   xbar_err,
@@ -54,41 +58,88 @@ module l2_port
   localparam int RELEASE_LIMIT = 3;
   localparam int CONTROL_W     = BANKS + 2;
   localparam int PAYLOAD_W     = 4 + BANK_ADDR_W + DATA_W + MASK_W + ID_W;
+  localparam int CREDIT_W      = $clog2(INGRESS_DEPTH + 1);
+  localparam int ANSWER_W      = DATA_W + ID_W + 1;
 
-  // Request checks
-  logic            is_atomic_op;
-  logic            lane_mask_ok;
-  logic            request_illegal;
-  logic            request_release;
+  // Pin register. It loads every cycle, so it needs no enable; only its valid bit is reset.
+  // The accept takes the registered ready and the synchronized reset, so the raw reset
+  // reaches no flop here. At the two edges before the synchronizer shows a falling rst_n, a
+  // request that the pins refuse can still be accepted. The reset that follows discards it
+  // before any bank performs it, and the unit offers it again.
+  logic              ready_q;
+  logic              pin_accept;
+  logic              pin_valid;
+  logic [3:0]        pin_op;
+  logic [ADDR_W-1:0] pin_addr;
+  logic [DATA_W-1:0] pin_data;
+  logic [MASK_W-1:0] pin_mask;
+  logic [ID_W-1:0]   pin_id;
+
+  assign req_ready  = ready_q && async_rst_n;
+  assign pin_accept = req_valid && ready_q && sync_rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= pin_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_op   <= req_op;
+    pin_addr <= req_addr;
+    pin_data <= req_data;
+    pin_mask <= req_mask;
+    pin_id   <= req_id;
+  end
+
+  // Ingress credits: one for each place in the queue. A request holds its credit from its
+  // accept until the cycle after its pop, when the registered pop returns it. With four
+  // places a port accepts a request every cycle while the crossbar pops one every cycle.
+  logic                ingress_pop;
+  logic                pop_return;
+  logic [CREDIT_W-1:0] credits;
+  logic [CREDIT_W-1:0] credits_next;
+
+  assign credits_next = credits - CREDIT_W'(pin_accept) + CREDIT_W'(pop_return);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_return <= 1'b0;
+      credits    <= CREDIT_W'(INGRESS_DEPTH);
+      ready_q    <= 1'b0;
+    end else begin
+      pop_return <= ingress_pop;
+      credits    <= credits_next;
+      ready_q    <= banks_ready && credits_next != '0;
+    end
+  end
+
+  // Request checks on the pin register
+  logic             is_atomic_op;
+  logic             lane_mask_ok;
+  logic             request_illegal;
+  logic             request_release;
   logic [BANKS-1:0] request_bank;
 
-  assign is_atomic_op = is_atomic(req_op);
-  assign lane_mask_ok = req_mask == 8'h0F || req_mask == 8'hF0 || (req_mask == 8'hFF && req_op != OP_CAS);
-  assign request_release = req_op == OP_RELEASE;
-  assign request_illegal = req_op > OP_RELEASE
+  assign is_atomic_op    = is_atomic(pin_op);
+  assign lane_mask_ok    = pin_mask == 8'h0F || pin_mask == 8'hF0 || (pin_mask == 8'hFF && pin_op != OP_CAS);
+  assign request_release = pin_op == OP_RELEASE;
+  assign request_illegal = pin_op > OP_RELEASE
                         || (is_atomic_op && !lane_mask_ok)
-                        || ((req_op == OP_READ || req_op == OP_WRITE) && req_mask == '0);
-  assign request_bank = BANKS'(1) << req_addr[8:6];
+                        || ((pin_op == OP_READ || pin_op == OP_WRITE) && pin_mask == '0);
+  assign request_bank    = BANKS'(1) << pin_addr[8:6];
 
-  // Ingress queue. The pins' ready is the registered ready gated by the raw reset; the
-  // accept behind it takes the registered ready and the synchronized reset, so the raw
-  // reset reaches no flop here. At the two edges before the synchronizer shows a falling
-  // rst_n, a request that the pins refuse can still enter the queue. The reset that
-  // follows discards it before any bank performs it, and the unit offers it again.
-  logic                 ingress_push;
+  // Ingress queue
   logic [CONTROL_W-1:0] ingress_control;
   logic [PAYLOAD_W-1:0] ingress_payload;
-  logic                 ingress_pop;
   logic                 head_valid;
   logic [CONTROL_W-1:0] head_control;
   logic [PAYLOAD_W-1:0] head_payload;
-  logic                 ingress_next_full;
-  logic                 ready_q;
 
-  assign req_ready       = ready_q && async_rst_n;
-  assign ingress_push    = req_valid && ready_q && sync_rst_n;
   assign ingress_control = {request_bank, request_release, request_illegal};
-  assign ingress_payload = {req_op, req_addr[39:15], req_addr[14:9], req_addr[5:3], req_data, req_mask, req_id};
+  assign ingress_payload = {pin_op, pin_addr[39:15], pin_addr[14:9], pin_addr[5:3], pin_data, pin_mask, pin_id};
 
   l2_queue #(
     .WIDTH (CONTROL_W + PAYLOAD_W),
@@ -97,22 +148,14 @@ module l2_port
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .push       (ingress_push),
+    .push       (pin_valid),
     .push_data  ({ingress_control, ingress_payload}),
     .pop        (ingress_pop),
     .head_valid (head_valid),
     .head_data  ({head_control, head_payload}),
     .full       (),
-    .next_full  (ingress_next_full)
+    .next_full  ()
   );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_q <= 1'b0;
-    end else begin
-      ready_q <= banks_ready && !ingress_next_full;
-    end
-  end
 
   // Head fields
   logic [BANKS-1:0] head_bank;
@@ -173,90 +216,73 @@ module l2_port
     .next_full  ()
   );
 
-  // Egress register. An answer leaves when the pins show it taken; inside, that is the
-  // registered valid with the synchronized reset, so the raw reset gates only the pin.
-  // An answer dropped at the two edges after rst_n falls belongs to a request that the
+  // Egress queue. Answers enter it from registers alone: the choice between own answers and
+  // the crossbar, and the room left, are flops. rsp_ready only pops it, next to the pins. Two
+  // places let an answer enter every cycle while one leaves every cycle. The pins' valid is
+  // the head's valid gated by the raw reset; inside, the pop takes the synchronized reset,
+  // so an answer dropped at the two edges after rst_n falls belongs to a request that the
   // reset voids anyway.
-  logic              egress_valid;
-  logic              egress_taken;
-  logic              egress_free;
-  logic              own_valid;
-  logic              own_pick;
-  logic              own_take;
-  logic              release_open;
-  logic              release_waits;
-  logic              error_open;
-  logic              error_waits;
-  logic              xbar_enable;
-  logic              last_own;
-  logic              egress_load;
-  logic [DATA_W-1:0] egress_data;
-  logic [ID_W-1:0]   egress_id;
-  logic              egress_err;
+  logic                egress_full;
+  logic                egress_pop;
+  logic                egress_load;
+  logic                egress_valid;
+  logic [ANSWER_W-1:0] egress_answer;
+  logic [ANSWER_W-1:0] egress_head;
+  logic                egress_err;
+  logic                own_valid;
+  logic                own_pick;
+  logic                own_take;
+  logic                last_own;
 
-  assign rsp_valid    = egress_valid && async_rst_n;
-  assign egress_taken = egress_valid && rsp_ready && sync_rst_n;
-  assign egress_free  = !egress_valid || egress_taken;
-
-  // Own answers and the crossbar take turns when both wait. The choice comes from registers
-  // alone, so rsp_ready reaches the load enables through one gate and no arbiter. The
-  // crossbar gets the two cases apart and forms its pops from rsp_ready itself.
+  // Own answers and the crossbar take turns when both wait.
   assign own_valid      = release_done || head_valid && head_illegal;
   assign own_pick       = own_valid && (!last_own || !xbar_pending);
-  assign own_take       = egress_free && own_pick;
-  assign release_open   = own_pick && release_done && !egress_valid;
-  assign release_waits  = own_pick && release_done && egress_valid && sync_rst_n;
-  assign release_answer = release_open || release_waits && rsp_ready;
-  assign error_open     = own_pick && !release_done && !egress_valid;
-  assign error_waits    = own_pick && !release_done && egress_valid && sync_rst_n;
-  assign error_answer   = error_open || error_waits && rsp_ready;
-  assign xbar_open      = !own_pick && !egress_valid;
-  assign xbar_waits     = !own_pick && egress_valid && sync_rst_n;
-  assign xbar_enable    = xbar_open || xbar_waits && rsp_ready;
-  assign egress_load    = own_take || xbar_enable && xbar_pending;
+  assign own_take       = own_pick && !egress_full;
+  assign release_answer = own_take && release_done;
+  assign error_answer   = own_take && !release_done;
+  assign xbar_take      = !own_pick && !egress_full;
+  assign egress_load    = own_take || xbar_take && xbar_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      egress_valid <= 1'b0;
-      last_own     <= 1'b0;
-    end else begin
-      egress_valid <= egress_load || !egress_free;
-      if (egress_load) begin
-        last_own <= own_take;
-      end
+      last_own <= 1'b0;
+    end else if (egress_load) begin
+      last_own <= own_take;
     end
   end
 
-  // Egress payload, written through a clock gate
-  logic egress_clk;
+  always_comb begin
+    if (own_pick && release_done) begin
+      egress_answer = {DATA_W'(0), release_id, 1'b0};
+    end else if (own_pick) begin
+      egress_answer = {DATA_W'(0), head_id, 1'b1};
+    end else begin
+      egress_answer = {xbar_data, xbar_id, xbar_err};
+    end
+  end
 
-  l2_clock_gate u_egress_gate (
-    .clk         (clk),
-    .enable      (egress_load),
-    .test_enable (scan_en),
-    .gated_clk   (egress_clk)
+  assign egress_pop = egress_valid && rsp_ready && sync_rst_n;
+
+  l2_queue #(
+    .WIDTH (ANSWER_W),
+    .DEPTH (2)
+  ) u_egress (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (egress_load),
+    .push_data  (egress_answer),
+    .pop        (egress_pop),
+    .head_valid (egress_valid),
+    .head_data  (egress_head),
+    .full       (egress_full),
+    .next_full  ()
   );
 
-  always_ff @(posedge egress_clk) begin
-    if (own_pick && release_done) begin
-      egress_data <= '0;
-      egress_id   <= release_id;
-      egress_err  <= 1'b0;
-    end else if (own_pick) begin
-      egress_data <= '0;
-      egress_id   <= head_id;
-      egress_err  <= 1'b1;
-    end else begin
-      egress_data <= xbar_data;
-      egress_id   <= xbar_id;
-      egress_err  <= xbar_err;
-    end
-  end
-
   // rsp_err is a control pin: known whenever no answer is shown, also before the first load
-  assign rsp_data = egress_data;
-  assign rsp_id   = egress_id;
-  assign rsp_err  = egress_err && egress_valid;
+  assign rsp_valid                    = egress_valid && async_rst_n;
+  assign {rsp_data, rsp_id, egress_err} = egress_head;
+  assign rsp_err                      = egress_err && egress_valid;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin

@@ -1,8 +1,9 @@
-// Release collection: a 2-bit count of rel_ack pulses for each port and bank.
+// Release collection: a 2-bit count of rel_ack pulses for each port and bank. The
+// pulses cross the die through a long-haul register and a receive register.
 // A port's oldest RELEASE is done when all eight of its counts are non-zero;
 // when the port answers it, each of the eight drops by one. The drop is applied
 // from a register one cycle after the answer, and release_done looks through it,
-// so the answer, which rsp_ready decides late in the cycle, loads one flop a port.
+// so the answer loads one flop a port.
 module l2_release
   import l2_pkg::*;
 (
@@ -13,18 +14,21 @@ module l2_release
   input  logic [PORTS-1:0]             release_answer
 );
 
+  logic [BANKS-1:0][PORTS-1:0]      rel_ack_haul;
   logic [BANKS-1:0][PORTS-1:0]      rel_ack;
   logic [PORTS-1:0]                 answered;
   logic [PORTS-1:0][BANKS-1:0][1:0] ack_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rel_ack   <= '0;
-      answered  <= '0;
-      ack_count <= '0;
+      rel_ack_haul <= '0;
+      rel_ack      <= '0;
+      answered     <= '0;
+      ack_count    <= '0;
     end else begin
-      rel_ack  <= bank_rel_ack;
-      answered <= release_answer;
+      rel_ack_haul <= bank_rel_ack;
+      rel_ack      <= rel_ack_haul;
+      answered     <= release_answer;
       for (int p = 0; p < PORTS; p++) begin
         for (int b = 0; b < BANKS; b++) begin
           ack_count[p][b] <= ack_count[p][b] + 2'(rel_ack[b][p]) - 2'(answered[p]);

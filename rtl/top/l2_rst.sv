@@ -1,18 +1,20 @@
 // Reset synchronizers and distribution. rst_n is synchronized into the core clock
 // and into pclk, apb_rst_n into pclk. The core reset then passes the same number
-// of register stages to the top's logic and to every bank, so all leave reset in
-// the same cycle and no initial credit pulse reaches a bank still in reset. The
-// synchronizer's own output stops the pin transfers two edges ahead of that.
+// of register stages to each unit of the top and to every bank, so all leave reset
+// in the same cycle and no initial credit pulse reaches a bank still in reset. Each
+// unit has a chain of its own, so that no reset net spans the die. The synchronizer's
+// own output stops the pin transfers two edges ahead of that.
 module l2_rst
   import l2_pkg::*;
 #(
-  parameter int DISTRIBUTION_STAGES = 2
+  parameter int DISTRIBUTION_STAGES = 2,
+  parameter int TOP_UNITS           = 1
 ) (
   input  logic             core_clk,
   input  logic             apb_clk,
   input  logic             rst_n,
   input  logic             apb_rst_n,
-  output logic             top_rst_n,
+  output logic [TOP_UNITS-1:0] top_rst_n,
   output logic             core_sync_rst_n,
   output logic [BANKS-1:0] bank_rst_n,
   output logic             apb_core_rst_n,
@@ -40,18 +42,24 @@ module l2_rst
     .sync_out (apb_domain_rst_n)
   );
 
-  // Distribution registers, one chain for the top and one for each bank
-  logic [DISTRIBUTION_STAGES-1:0]            top_stage;
-  logic [BANKS-1:0][DISTRIBUTION_STAGES-1:0] bank_stage;
+  // Distribution registers, one chain for each unit of the top and one for each bank
+  logic [TOP_UNITS-1:0][DISTRIBUTION_STAGES-1:0] top_stage;
+  logic [BANKS-1:0][DISTRIBUTION_STAGES-1:0]     bank_stage;
 
   always_ff @(posedge core_clk) begin
-    top_stage <= {top_stage[DISTRIBUTION_STAGES-2:0], core_sync_rst_n};
+    for (int u = 0; u < TOP_UNITS; u++) begin
+      top_stage[u] <= {top_stage[u][DISTRIBUTION_STAGES-2:0], core_sync_rst_n};
+    end
     for (int b = 0; b < BANKS; b++) begin
       bank_stage[b] <= {bank_stage[b][DISTRIBUTION_STAGES-2:0], core_sync_rst_n};
     end
   end
 
-  assign top_rst_n = top_stage[DISTRIBUTION_STAGES-1];
+  always_comb begin
+    for (int u = 0; u < TOP_UNITS; u++) begin
+      top_rst_n[u] = top_stage[u][DISTRIBUTION_STAGES-1];
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin

@@ -1,7 +1,8 @@
 // Response crossbar: a response queue for each bank, credited to that bank, and one
 // round-robin arbiter a port over the eight queue heads addressed to it. A port's
-// winner goes straight into that port's egress register. The arbiter sees only the
-// queue heads; the port's enable decides whether its grant is taken and popped.
+// winner goes straight into that port's egress queue. The arbiter sees only the
+// queue heads; the port's take, formed from its registers, decides whether its grant
+// is taken and popped.
 module l2_xbar_rsp
   import l2_pkg::*;
 #(
@@ -21,9 +22,7 @@ module l2_xbar_rsp
 
   // Port egress
   output logic [PORTS-1:0]              port_pending,
-  input  logic [PORTS-1:0]              port_open,
-  input  logic [PORTS-1:0]              port_waits,
-  input  logic [PORTS-1:0]              port_ready,
+  input  logic [PORTS-1:0]              port_take,
   output logic [PORTS-1:0][DATA_W-1:0]  port_data,
   output logic [PORTS-1:0][ID_W-1:0]    port_id,
   output logic [PORTS-1:0]              port_err
@@ -40,11 +39,6 @@ module l2_xbar_rsp
   logic [PORTS-1:0][BANKS-1:0]   port_request;
   logic [PORTS-1:0][BANKS-1:0]   port_grant;
   logic [PORTS-1:0][RSP_W-1:0]   port_response;
-  logic [PORTS-1:0]              port_enable;
-
-  // A port takes its winner when its egress is empty, or when the egress answer leaves at
-  // the pins this cycle. rsp_ready enters at the last gate before the pops.
-  assign port_enable = port_open | (port_waits & port_ready);
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
 
@@ -81,8 +75,7 @@ module l2_xbar_rsp
     for (int b = 0; b < BANKS; b++) begin
       queue_pop[b] = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
-        queue_pop[b] = queue_pop[b] || (port_grant[p][b] && port_open[p])
-                    || (port_grant[p][b] && port_waits[p] && port_ready[p]);
+        queue_pop[b] = queue_pop[b] || (port_grant[p][b] && port_take[p]);
       end
     end
   end
@@ -103,7 +96,7 @@ module l2_xbar_rsp
       .clk     (clk),
       .rst_n   (rst_n),
       .request (port_request[p]),
-      .take    (port_enable[p]),
+      .take    (port_take[p]),
       .grant   (port_grant[p])
     );
 

@@ -250,7 +250,19 @@ module solleret_l2
   output logic        scan_phase
 );
 
-  localparam int INGRESS_DEPTH = 2;
+  // Ingress: a request holds its port credit for four cycles, from its accept at the pins
+  // to the cycle after its pop, so four places take a request every cycle.
+  localparam int INGRESS_DEPTH = 4;
+
+  // Reset distribution: a register chain for each unit of the top, so that each unit's
+  // reset net stays local
+  localparam int RESET_LINK_BASE   = PORTS;
+  localparam int RESET_XBAR_REQ    = PORTS + BANKS;
+  localparam int RESET_XBAR_RSP    = RESET_XBAR_REQ + 1;
+  localparam int RESET_RELEASE     = RESET_XBAR_REQ + 2;
+  localparam int RESET_CTRL        = RESET_XBAR_REQ + 3;
+  localparam int RESET_ERR_COUNT   = RESET_XBAR_REQ + 4;
+  localparam int RESET_UNITS       = RESET_XBAR_REQ + 5;
 
   // Request round trip with the bank's credits: a credit spent at the crossbar output
   // register (edge 1) returns from the bank's input queue through the long-haul credit
@@ -287,7 +299,7 @@ module solleret_l2
   logic             core_clk;
   logic             apb_clk;
   logic [BANKS-1:0] bank_clk;
-  logic             top_rst_n;
+  logic [RESET_UNITS-1:0] top_rst_n;
   logic             core_sync_rst_n;
   logic [BANKS-1:0] bank_rst_n;
   logic             apb_core_rst_n;
@@ -305,7 +317,9 @@ module solleret_l2
     .scan_phase (scan_phase)
   );
 
-  l2_rst u_rst (
+  l2_rst #(
+    .TOP_UNITS (RESET_UNITS)
+  ) u_rst (
     .core_clk         (core_clk),
     .apb_clk          (apb_clk),
     .rst_n            (rst_n),
@@ -327,8 +341,7 @@ module solleret_l2
   logic [PORTS-1:0][ID_W-1:0]        head_id;
   logic [PORTS-1:0][BANKS-1:0]       head_grant;
   logic [PORTS-1:0]                  xbar_pending;
-  logic [PORTS-1:0]                  xbar_open;
-  logic [PORTS-1:0]                  xbar_waits;
+  logic [PORTS-1:0]                  xbar_take;
   logic [PORTS-1:0][DATA_W-1:0]      xbar_data;
   logic [PORTS-1:0][ID_W-1:0]        xbar_id;
   logic [PORTS-1:0]                  xbar_err;
@@ -376,7 +389,7 @@ module solleret_l2
     .INGRESS_DEPTH (INGRESS_DEPTH)
   ) u_port0 (
     .clk            (core_clk),
-    .rst_n          (top_rst_n),
+    .rst_n          (top_rst_n[0]),
     .async_rst_n    (rst_n),
     .sync_rst_n     (core_sync_rst_n),
     .scan_en        (scan_en),
@@ -401,8 +414,7 @@ module solleret_l2
     .head_id        (head_id[0]),
     .head_grant     (head_grant[0]),
     .xbar_pending   (xbar_pending[0]),
-    .xbar_open      (xbar_open[0]),
-    .xbar_waits     (xbar_waits[0]),
+    .xbar_take      (xbar_take[0]),
     .xbar_data      (xbar_data[0]),
     .xbar_id        (xbar_id[0]),
     .xbar_err       (xbar_err[0]),
@@ -414,7 +426,7 @@ module solleret_l2
     .INGRESS_DEPTH (INGRESS_DEPTH)
   ) u_port1 (
     .clk            (core_clk),
-    .rst_n          (top_rst_n),
+    .rst_n          (top_rst_n[1]),
     .async_rst_n    (rst_n),
     .sync_rst_n     (core_sync_rst_n),
     .scan_en        (scan_en),
@@ -439,8 +451,7 @@ module solleret_l2
     .head_id        (head_id[1]),
     .head_grant     (head_grant[1]),
     .xbar_pending   (xbar_pending[1]),
-    .xbar_open      (xbar_open[1]),
-    .xbar_waits     (xbar_waits[1]),
+    .xbar_take      (xbar_take[1]),
     .xbar_data      (xbar_data[1]),
     .xbar_id        (xbar_id[1]),
     .xbar_err       (xbar_err[1]),
@@ -452,7 +463,7 @@ module solleret_l2
     .INGRESS_DEPTH (INGRESS_DEPTH)
   ) u_port2 (
     .clk            (core_clk),
-    .rst_n          (top_rst_n),
+    .rst_n          (top_rst_n[2]),
     .async_rst_n    (rst_n),
     .sync_rst_n     (core_sync_rst_n),
     .scan_en        (scan_en),
@@ -477,8 +488,7 @@ module solleret_l2
     .head_id        (head_id[2]),
     .head_grant     (head_grant[2]),
     .xbar_pending   (xbar_pending[2]),
-    .xbar_open      (xbar_open[2]),
-    .xbar_waits     (xbar_waits[2]),
+    .xbar_take      (xbar_take[2]),
     .xbar_data      (xbar_data[2]),
     .xbar_id        (xbar_id[2]),
     .xbar_err       (xbar_err[2]),
@@ -490,7 +500,7 @@ module solleret_l2
     .INGRESS_DEPTH (INGRESS_DEPTH)
   ) u_port3 (
     .clk            (core_clk),
-    .rst_n          (top_rst_n),
+    .rst_n          (top_rst_n[3]),
     .async_rst_n    (rst_n),
     .sync_rst_n     (core_sync_rst_n),
     .scan_en        (scan_en),
@@ -515,8 +525,7 @@ module solleret_l2
     .head_id        (head_id[3]),
     .head_grant     (head_grant[3]),
     .xbar_pending   (xbar_pending[3]),
-    .xbar_open      (xbar_open[3]),
-    .xbar_waits     (xbar_waits[3]),
+    .xbar_take      (xbar_take[3]),
     .xbar_data      (xbar_data[3]),
     .xbar_id        (xbar_id[3]),
     .xbar_err       (xbar_err[3]),
@@ -528,7 +537,7 @@ module solleret_l2
     .INGRESS_DEPTH (INGRESS_DEPTH)
   ) u_port4 (
     .clk            (core_clk),
-    .rst_n          (top_rst_n),
+    .rst_n          (top_rst_n[4]),
     .async_rst_n    (rst_n),
     .sync_rst_n     (core_sync_rst_n),
     .scan_en        (scan_en),
@@ -553,8 +562,7 @@ module solleret_l2
     .head_id        (head_id[4]),
     .head_grant     (head_grant[4]),
     .xbar_pending   (xbar_pending[4]),
-    .xbar_open      (xbar_open[4]),
-    .xbar_waits     (xbar_waits[4]),
+    .xbar_take      (xbar_take[4]),
     .xbar_data      (xbar_data[4]),
     .xbar_id        (xbar_id[4]),
     .xbar_err       (xbar_err[4]),
@@ -566,7 +574,7 @@ module solleret_l2
     .INGRESS_DEPTH (INGRESS_DEPTH)
   ) u_port5 (
     .clk            (core_clk),
-    .rst_n          (top_rst_n),
+    .rst_n          (top_rst_n[5]),
     .async_rst_n    (rst_n),
     .sync_rst_n     (core_sync_rst_n),
     .scan_en        (scan_en),
@@ -591,8 +599,7 @@ module solleret_l2
     .head_id        (head_id[5]),
     .head_grant     (head_grant[5]),
     .xbar_pending   (xbar_pending[5]),
-    .xbar_open      (xbar_open[5]),
-    .xbar_waits     (xbar_waits[5]),
+    .xbar_take      (xbar_take[5]),
     .xbar_data      (xbar_data[5]),
     .xbar_id        (xbar_id[5]),
     .xbar_err       (xbar_err[5]),
@@ -604,7 +611,7 @@ module solleret_l2
     .INGRESS_DEPTH (INGRESS_DEPTH)
   ) u_port6 (
     .clk            (core_clk),
-    .rst_n          (top_rst_n),
+    .rst_n          (top_rst_n[6]),
     .async_rst_n    (rst_n),
     .sync_rst_n     (core_sync_rst_n),
     .scan_en        (scan_en),
@@ -629,8 +636,7 @@ module solleret_l2
     .head_id        (head_id[6]),
     .head_grant     (head_grant[6]),
     .xbar_pending   (xbar_pending[6]),
-    .xbar_open      (xbar_open[6]),
-    .xbar_waits     (xbar_waits[6]),
+    .xbar_take      (xbar_take[6]),
     .xbar_data      (xbar_data[6]),
     .xbar_id        (xbar_id[6]),
     .xbar_err       (xbar_err[6]),
@@ -642,7 +648,7 @@ module solleret_l2
     .INGRESS_DEPTH (INGRESS_DEPTH)
   ) u_port7 (
     .clk            (core_clk),
-    .rst_n          (top_rst_n),
+    .rst_n          (top_rst_n[7]),
     .async_rst_n    (rst_n),
     .sync_rst_n     (core_sync_rst_n),
     .scan_en        (scan_en),
@@ -667,8 +673,7 @@ module solleret_l2
     .head_id        (head_id[7]),
     .head_grant     (head_grant[7]),
     .xbar_pending   (xbar_pending[7]),
-    .xbar_open      (xbar_open[7]),
-    .xbar_waits     (xbar_waits[7]),
+    .xbar_take      (xbar_take[7]),
     .xbar_data      (xbar_data[7]),
     .xbar_id        (xbar_id[7]),
     .xbar_err       (xbar_err[7]),
@@ -681,7 +686,7 @@ module solleret_l2
     .REQ_CREDIT_W (REQ_CREDIT_W)
   ) u_xbar_req (
     .clk              (core_clk),
-    .rst_n            (top_rst_n),
+    .rst_n            (top_rst_n[RESET_XBAR_REQ]),
     .head_request     (head_request),
     .head_op          (head_op),
     .head_addr        (head_addr),
@@ -705,7 +710,7 @@ module solleret_l2
     .RSP_QUEUE_DEPTH (RSP_QUEUE_DEPTH)
   ) u_xbar_rsp (
     .clk             (core_clk),
-    .rst_n           (top_rst_n),
+    .rst_n           (top_rst_n[RESET_XBAR_RSP]),
     .scan_en         (scan_en),
     .bank_rsp_valid  (bank_rsp_valid),
     .bank_rsp_port   (bank_rsp_port),
@@ -714,10 +719,7 @@ module solleret_l2
     .bank_rsp_err    (bank_rsp_err),
     .bank_rsp_credit (bank_rsp_credit),
     .port_pending    (xbar_pending),
-    .port_open       (xbar_open),
-    .port_waits      (xbar_waits),
-    .port_ready      ({cu7_rsp_ready, cu6_rsp_ready, cu5_rsp_ready, cu4_rsp_ready,
-                       cu3_rsp_ready, cu2_rsp_ready, cu1_rsp_ready, cu0_rsp_ready}),
+    .port_take       (xbar_take),
     .port_data       (xbar_data),
     .port_id         (xbar_id),
     .port_err        (xbar_err)
@@ -725,7 +727,7 @@ module solleret_l2
 
   l2_release u_release (
     .clk            (core_clk),
-    .rst_n          (top_rst_n),
+    .rst_n          (top_rst_n[RESET_RELEASE]),
     .bank_rel_ack   (bank_rel_ack),
     .release_done   (release_done),
     .release_answer (release_answer)
@@ -770,7 +772,7 @@ module solleret_l2
 
   l2_ctrl u_ctrl (
     .clk              (core_clk),
-    .rst_n            (top_rst_n),
+    .rst_n            (top_rst_n[RESET_CTRL]),
     .cmd_request      (cmd_request),
     .cmd_kind         (cmd_kind),
     .cmd_bank         (cmd_bank),
@@ -789,7 +791,7 @@ module solleret_l2
 
   l2_err_count u_err_count (
     .clk            (core_clk),
-    .rst_n          (top_rst_n),
+    .rst_n          (top_rst_n[RESET_ERR_COUNT]),
     .bank_err_pulse (bank_err_pulse),
     .clear          (err_clear),
     .count          (err_count)
@@ -802,7 +804,7 @@ module solleret_l2
     .FILL_CREDIT_W  (FILL_CREDIT_W)
   ) u_link0 (
     .clk              (core_clk),
-    .rst_n            (top_rst_n),
+    .rst_n            (top_rst_n[RESET_LINK_BASE + 0]),
     .async_rst_n      (rst_n),
     .sync_rst_n       (core_sync_rst_n),
     .scan_en          (scan_en),
@@ -837,7 +839,7 @@ module solleret_l2
     .FILL_CREDIT_W  (FILL_CREDIT_W)
   ) u_link1 (
     .clk              (core_clk),
-    .rst_n            (top_rst_n),
+    .rst_n            (top_rst_n[RESET_LINK_BASE + 1]),
     .async_rst_n      (rst_n),
     .sync_rst_n       (core_sync_rst_n),
     .scan_en          (scan_en),
@@ -872,7 +874,7 @@ module solleret_l2
     .FILL_CREDIT_W  (FILL_CREDIT_W)
   ) u_link2 (
     .clk              (core_clk),
-    .rst_n            (top_rst_n),
+    .rst_n            (top_rst_n[RESET_LINK_BASE + 2]),
     .async_rst_n      (rst_n),
     .sync_rst_n       (core_sync_rst_n),
     .scan_en          (scan_en),
@@ -907,7 +909,7 @@ module solleret_l2
     .FILL_CREDIT_W  (FILL_CREDIT_W)
   ) u_link3 (
     .clk              (core_clk),
-    .rst_n            (top_rst_n),
+    .rst_n            (top_rst_n[RESET_LINK_BASE + 3]),
     .async_rst_n      (rst_n),
     .sync_rst_n       (core_sync_rst_n),
     .scan_en          (scan_en),
@@ -942,7 +944,7 @@ module solleret_l2
     .FILL_CREDIT_W  (FILL_CREDIT_W)
   ) u_link4 (
     .clk              (core_clk),
-    .rst_n            (top_rst_n),
+    .rst_n            (top_rst_n[RESET_LINK_BASE + 4]),
     .async_rst_n      (rst_n),
     .sync_rst_n       (core_sync_rst_n),
     .scan_en          (scan_en),
@@ -977,7 +979,7 @@ module solleret_l2
     .FILL_CREDIT_W  (FILL_CREDIT_W)
   ) u_link5 (
     .clk              (core_clk),
-    .rst_n            (top_rst_n),
+    .rst_n            (top_rst_n[RESET_LINK_BASE + 5]),
     .async_rst_n      (rst_n),
     .sync_rst_n       (core_sync_rst_n),
     .scan_en          (scan_en),
@@ -1012,7 +1014,7 @@ module solleret_l2
     .FILL_CREDIT_W  (FILL_CREDIT_W)
   ) u_link6 (
     .clk              (core_clk),
-    .rst_n            (top_rst_n),
+    .rst_n            (top_rst_n[RESET_LINK_BASE + 6]),
     .async_rst_n      (rst_n),
     .sync_rst_n       (core_sync_rst_n),
     .scan_en          (scan_en),
@@ -1047,7 +1049,7 @@ module solleret_l2
     .FILL_CREDIT_W  (FILL_CREDIT_W)
   ) u_link7 (
     .clk              (core_clk),
-    .rst_n            (top_rst_n),
+    .rst_n            (top_rst_n[RESET_LINK_BASE + 7]),
     .async_rst_n      (rst_n),
     .sync_rst_n       (core_sync_rst_n),
     .scan_en          (scan_en),
