@@ -37,7 +37,7 @@ proc read_clocked_stage {name} {
 # much of the core clock's period as capture leaves it of the test clock's. Repair then builds its
 # tree for time as well as for slew.
 proc time_scan_paths {} {
-  global sdc_file scan_budget scan_enable_tree
+  global sdc_file scan_budget scan_enable_tree scan_enable_capture_time
   set channel [open [file dirname $sdc_file]/capture.sdc]
   set capture [read $channel]
   close $channel
@@ -52,10 +52,16 @@ proc time_scan_paths {} {
   set time_left [expr {$test_period - $scan_budget - $tree_share}]
   set core_period [get_property [get_clocks clk] period]
   unset_case_analysis [get_ports scan_en]
-  # At the top the test clock leaves scan_en more than a core period: it then gets no late budget.
+  # Where the test clock leaves scan_en more than a core period, it gets no late budget.
   set late_budget [expr {max(0.0, $core_period - $time_left)}]
   set_input_delay {*}[at_mean_arrival clk] -max $late_budget [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+  # A level's settings may give scan_en all the time that capture leaves it, in place of one core
+  # period (they say why). A bound on the path does that; a negative input delay would also move
+  # its early arrival, and hold repair would then pad the tree.
+  if {[info exists scan_enable_capture_time] && $scan_enable_capture_time && $time_left > $core_period} {
+    set_max_delay $time_left -from [get_ports scan_en]
+  }
   # The functional constraints bound paths from the core clock into the APB domain by one core
   # period without clock latency, and scan_en, clocked here by clk, would take that bound to the
   # APB registers with the tree's whole latency charged to it. In capture those registers run on

@@ -34,8 +34,11 @@ set first_overflow [route_all_nets $report_dir/congestion_first.rpt]
 estimate_parasitics -global_routing
 report_stage 8_route_global_first [list route_overflow $first_overflow]
 
-# Repair on the routed wires, then the routes again for the nets that repair touched
-repair_design
+# Repair on the routed wires, then the routes again for the nets that repair touched. A level
+# may leave slew, load and wire length to the tree stage's repair (its settings say why).
+if {![info exists route_global_design_repair] || $route_global_design_repair} {
+  repair_design
+}
 # A level may leave setup to later stages (its settings say why).
 if {![info exists route_global_setup_repair] || $route_global_setup_repair} {
   repair_timing -setup
@@ -44,7 +47,10 @@ if {![info exists route_global_setup_repair] || $route_global_setup_repair} {
 if {[info exists hold_delay_cells]} {
   unset_dont_use $hold_delay_cells
 }
-repair_timing -hold -hold_margin 10
+# A level may leave hold to the repair after detailed routing (its settings say why).
+if {![info exists route_global_hold_repair] || $route_global_hold_repair} {
+  repair_timing -hold -hold_margin 10
+}
 detailed_placement
 check_placement -verbose
 set overflow [route_all_nets $report_dir/congestion.rpt]

@@ -4,7 +4,8 @@
 # The top's flops are cut into four columns of equal count from west to east, one a column of
 # partitions. A column's southern half makes the pieces of its south bank, the northern half those
 # of its north bank, each half cut again by x into one piece a segment. Each piece runs south
-# down its west half and back north up its east half, as the generic chains do.
+# down its west half and back north up its east half, as the generic chains do, and then to its
+# chain's end flop by the scan output.
 
 proc bank {index} {
   set inst [[ord::get_db_block] findInst "u_bank$index"]
@@ -27,17 +28,26 @@ proc by_y {flops} {
 }
 
 # The scan outputs stand far out on the north edge, and in function they are timed with the
-# ports' budget, so each piece ends on its flop nearest its output. A chain must not end on a
-# synchronizer's first stage, whose output is the crossing's metastable node.
-proc end_near {order port_name} {
+# ports' budget. Each chain therefore ends on a flop of its own near its output, taken from the
+# whole top before the pieces are cut: the APB and control flops along the north edge. With each
+# piece ending on its flop nearest its output, chains of the south row ended 300 um from their
+# outputs and missed the budget by up to 337 ps. A chain must not end on a synchronizer's first
+# stage, whose output is the crossing's metastable node.
+proc port_centre {port_name} {
   set port [[ord::get_db_block] findBTerm $port_name]
+  if {$port eq "NULL"} {
+    fail "no port $port_name"
+  }
   set box [$port getBBox]
-  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_flop {flops port_name} {
+  lassign [port_centre $port_name] port_x port_y
   set nearest -1
   set nearest_distance {}
   set index 0
-  foreach flop $order {
+  foreach flop $flops {
     set distance [expr {abs([center_x $flop] - $port_x) + abs([center_y $flop] - $port_y)}]
     if {![string match *first_stage* [$flop getName]] && ($nearest < 0 || $distance < $nearest_distance)} {
       set nearest $index
@@ -45,7 +55,10 @@ proc end_near {order port_name} {
     }
     incr index
   }
-  return [concat [lreplace $order $nearest $nearest] [list [lindex $order $nearest]]]
+  if {$nearest < 0} {
+    fail "no flop can end the chain at $port_name"
+  }
+  return $nearest
 }
 
 # The net on a partition pin, made if the pin has none
@@ -62,7 +75,14 @@ proc pin_net {inst pin} {
   return $net
 }
 
-set pieces {}
+# Chain ends first, one a scan output in chain order
+set chain_ends {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set nearest [nearest_flop $flops "scan_out\[$chain\]"]
+  lappend chain_ends [lindex $flops $nearest]
+  set flops [lreplace $flops $nearest $nearest]
+}
+
 set columns [split_even [by_x $flops] $partition_columns]
 for {set column 0} {$column < $partition_columns} {incr column} {
   lassign [split_even [by_y [lindex $columns $column]] $partition_rows] south north
@@ -92,7 +112,7 @@ for {set index 0} {$index < $partition_columns * $partition_rows} {incr index} {
 
     # Out of the segment, through the top's piece
     lassign [split_even [lindex $strips $segment] 2] west east
-    set order [end_near [concat [snake $west 1] [snake $east 0]] "scan_out\[$chain\]"]
+    set order [concat [snake $west 1] [snake $east 0] [list [lindex $chain_ends $chain]]]
     set previous [pin_net $partition "scan_out\[$segment\]"]
     foreach flop $order {
       [$flop findITerm SI] connect $previous

@@ -73,6 +73,12 @@ set route_allow_congestion 1
 # grew by 30,000 cells, the overflow from 3,406 tracks to 16,808, and setup got worse (-196 to
 # -360 ps); without it, the overflow ended at 13,533. Setup stays open in this pass.
 set route_global_setup_repair 0
+# Nor does it repair slew, load or wire length on the global routes: the tree stage has repaired
+# them on the placed wires. With that repair, 21,106 buffers went into 20,391 nets of the top, the
+# second global route overflowed by 21,448 tracks against 3,675 on the first, and setup fell from
+# -213 to -659 ps; without it, 8,320 tracks and -167 ps (scratch runs on the tree stage of the
+# commit that follows runs/solleret_l2/timing_7d557a2.rst).
+set route_global_design_repair 0
 # The detailed router of the top may take up to 45 minutes while its count of violations falls.
 set route_time_limit_s 2700
 
@@ -154,6 +160,13 @@ set place_routability_driven 1
 # the other cells of the smallest drive: they give more delay for their area than buffers. With
 # buffers alone, the top's hold repair took 10.33% of cell area, over the limit of 10%.
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# scan_en crosses the die to every flop of the top and to each partition's pin. Capture leaves it
+# 1,400 ps of the test clock's 2,500 after the tester's 1,100 ps. Held to one core period from the
+# registers' mean arrival, it missed by up to 358 ps at the tree stage, ahead of every functional
+# path, and repair spent itself on its tree (runs/solleret_l2/timing_7d557a2.rst). The flow
+# therefore times it with the time that capture gives it.
+set scan_enable_capture_time 1
 
 # Scan: 32 chains, each through one bank segment and one piece of the top's own flops
 set scan_chains 32
