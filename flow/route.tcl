@@ -1,4 +1,4 @@
-# Detailed route on the global routes, fill, and the final database with its DEF.
+# Detailed route on the global routes, fill, and the routed database with its DEF and parasitics.
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
@@ -51,8 +51,7 @@ check_placement -verbose
 check_supplies
 
 # The database and its DEF go out before extraction, which drops the router's patches.
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
+write_stage 9_route
 
 # Timing on extracted wires; the SPEF goes to the level above with the views.
 # A route that the router left with violations still gets its parasitics, so that a first pass
@@ -64,7 +63,7 @@ if {$router_violations > 0} {
   lappend extraction_options -allow_connection_faults
 }
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
-report_stage final [list router_violations $router_violations]
-report_paths final
+write_spef $build_dir/9_route.spef
+read_spef $build_dir/9_route.spef
+report_stage 9_route [list router_violations $router_violations]
+report_paths 9_route

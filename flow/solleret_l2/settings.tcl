@@ -81,6 +81,12 @@ set route_global_setup_repair 0
 set route_global_design_repair 0
 # The detailed router of the top may take up to 45 minutes while its count of violations falls.
 set route_time_limit_s 2700
+# The routed top gets an ECO for its last setup misses: sizing and threshold swaps on the extracted
+# wires, with a margin of 20 ps for sign-off's own extraction. On RTL e56f4f0 the routed top
+# missed by 20.4 ps on three endpoints; the ECO resized 214 cells and left +4.7 ps, with no
+# router violation (scratch run of the ECO stage on that layout).
+set eco_repair 1
+set eco_setup_margin 20
 
 # Pins. The south edge takes a pin every 0.192 um (four M5 tracks, three M7 tracks), centred,
 # alternating between M5 and M7, so each layer holds a pin every 0.384 um. The north edge takes a
