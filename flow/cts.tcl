@@ -178,14 +178,14 @@ report_stage 7_cts_tree
 
 # Repair: slew and load first, scan_en's tree among them, then setup at the slow corner, then hold
 # at both. The hold margin of 10 ps covers the 4 to 6 ps by which flat timing of the top reads hold
-# inside a partition worse than the partition's own timing.
+# inside a partition worse than the partition's own timing; a level's settings may set another.
 repair_design
 repair_timing -setup
 # A level may let hold repair use the kit's delay cells (its settings say why).
 if {[info exists hold_delay_cells]} {
   unset_dont_use $hold_delay_cells
 }
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin [expr {[info exists hold_margin_ps] ? $hold_margin_ps : 10}]
 detailed_placement
 check_placement -verbose
 

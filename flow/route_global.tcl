@@ -49,7 +49,7 @@ if {[info exists hold_delay_cells]} {
 }
 # A level may leave hold to the repair after detailed routing (its settings say why).
 if {![info exists route_global_hold_repair] || $route_global_hold_repair} {
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin [expr {[info exists hold_margin_ps] ? $hold_margin_ps : 10}]
 }
 detailed_placement
 check_placement -verbose

@@ -87,6 +87,8 @@ set route_time_limit_s 2700
 # router violation (scratch run of the ECO stage on that layout).
 set eco_repair 1
 set eco_setup_margin 20
+# Hold in the test modes gets an ECO of its own ahead of that one (flow/eco_test.tcl says why).
+set eco_test_hold 1
 
 # Pins. The south edge takes a pin every 0.192 um (four M5 tracks, three M7 tracks), centred,
 # alternating between M5 and M7, so each layer holds a pin every 0.384 um. The north edge takes a
@@ -166,6 +168,10 @@ set place_routability_driven 1
 # the other cells of the smallest drive: they give more delay for their area than buffers. With
 # buffers alone, the top's hold repair took 10.33% of cell area, over the limit of 10%.
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# The top repairs hold with a margin of 3 ps, not the 10 ps that covers the bank's paths as flat
+# timing reads them; the ECO stages repair what remains. With 10 ps the top's hold buffers reached
+# 9.82% of cell area after global routing, and 10.22% once the test modes' hold was repaired.
+set hold_margin_ps 3
 
 # scan_en crosses the die to every flop of the top and to each partition's pin. Capture leaves it
 # 1,400 ps of the test clock's 2,500 after the tester's 1,100 ps. Held to one core period from the

@@ -1,0 +1,117 @@
+# Steps that the ECO stages share: a repair on a routed layout, legalization of what it changed,
+# and the router again for the nets of the changed cells.
+
+# The previous stage's files and reports, taken unchanged under the next stage's name
+proc take_layout {from to} {
+  global build_dir
+  foreach suffix {odb def spef} {
+    file copy -force $build_dir/$from.$suffix $build_dir/$to.$suffix
+  }
+  foreach report [glob -nocomplain $build_dir/reports/$from.* $build_dir/reports/${from}_*] {
+    file copy -force $report [string map [list /$from /$to] $report]
+  }
+}
+
+# Each cell's master and place
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $states
+}
+
+# Only new and resized cells are legalized: the others are locked in place meanwhile.
+proc legalize_changed {cells_before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Nets on a new, resized or moved cell lose their wires, so that the router routes them again.
+# Returns the count of changed cells.
+proc unroute_changed {cells_before} {
+  set touched_nets [dict create]
+  set changed_cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
+      continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: $changed_cells new, resized or moved cells, [dict size $touched_nets] nets routed again"
+  return $changed_cells
+}
+
+proc violations_in {report} {
+  if {![file exists $report]} {
+    fail "the router wrote no report of its violations"
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# The router as in the routed stage, fill, and the stage's database, DEF and parasitics.
+# Returns the router's violations.
+proc route_and_write {stage} {
+  global build_dir route_layers route_time_limit_s platform
+  set report_dir $build_dir/reports
+  set bottom_layer [lindex [split $route_layers -] 0]
+  set top_layer    [lindex [split $route_layers -] 1]
+  set route_options {}
+  if {[info exists route_time_limit_s]} {
+    lappend route_options -droute_time_limit $route_time_limit_s
+  }
+  file delete $report_dir/${stage}_drc.rpt
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $report_dir/${stage}_drc.rpt -verbose 1 {*}$route_options
+  set router_violations [violations_in $report_dir/${stage}_drc.rpt]
+
+  set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
+  if {$antenna_violations > 0} {
+    fail "$antenna_violations nets break the antenna rules, listed in $report_dir/antenna.rpt"
+  }
+
+  filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+  global_connect
+  check_placement -verbose
+  check_supplies
+  write_stage $stage
+
+  set extraction_options {}
+  if {$router_violations > 0} {
+    puts "eco: $router_violations router violations left; parasitics are extracted over their faults"
+    lappend extraction_options -allow_connection_faults
+  }
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
+  write_spef $build_dir/$stage.spef
+  read_spef $build_dir/$stage.spef
+  return $router_violations
+}
