@@ -1,5 +1,5 @@
-# ECO on the routed layout: setup repair by sizing on the extracted wires, and hold repair where
-# hold misses, then the router again for the nets whose pins changed or moved. A level whose
+# ECO on the routed layout: hold repair where hold misses and setup repair by sizing, on the
+# extracted wires, then the router again for the nets whose pins changed or moved. A level whose
 # settings ask for no ECO, or whose layout already meets both, takes it unchanged as final.
 
 source [file dirname [info script]]/common.tcl
@@ -26,18 +26,19 @@ puts "eco: setup [format %.1f $setup_wns] ps, hold [format %.1f $hold_wns] ps be
 remove_fillers
 global_route -start_incremental
 set cells_before [cell_states]
-# Sizing and threshold swaps change no net, so the router's work stays.
-if {$setup_wns < $setup_goal} {
-  repair_timing -setup -skip_pin_swap -setup_margin $setup_goal
-}
-# Hold is repaired only where it misses. On the routed top of e56f4f0, whose hold met by 7.8 ps,
-# the 10 ps margin of the earlier stages found 8 endpoints and inserted 4,253 buffers, which took
-# hold buffers from 9.82% of cell area to 11.55%.
+# Hold first, and only where it misses: padding ends that meet hold, as the earlier stages do with
+# their margin, put 605 buffers on six failing ends of the routed top. Then setup, by sizing and
+# threshold swaps alone, which change no net, so the router's work stays: with buffering, setup
+# repair put 1,239 buffers on 16 ends, and the router then left 433 violations (scratch ECOs on
+# the routed top of 80e12e9).
 if {$hold_wns < 0} {
   if {[info exists hold_delay_cells]} {
     unset_dont_use $hold_delay_cells
   }
-  repair_timing -hold
+  repair_timing -hold -hold_missed_only -skip_cell_moves
+}
+if {[worst_slack -max] < $setup_goal} {
+  repair_timing -setup -sequence {size vt_swap} -setup_margin $setup_goal
 }
 legalize_changed $cells_before
 set changed_cells [unroute_changed $cells_before]

@@ -92,6 +92,11 @@ proc route_and_write {stage} {
   file delete $report_dir/${stage}_drc.rpt
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $report_dir/${stage}_drc.rpt -verbose 1 {*}$route_options
+  # As in the routed stage, a route that stops with violations goes on from its wires once more.
+  if {[violations_in $report_dir/${stage}_drc.rpt] > 0} {
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+      -output_drc $report_dir/${stage}_drc.rpt -verbose 1 {*}$route_options
+  }
   set router_violations [violations_in $report_dir/${stage}_drc.rpt]
 
   set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]

@@ -17,6 +17,10 @@ foreach corner $corners {
   read_spef -corner $corner $build_dir/9_route.spef
 }
 
+# A level may keep the paths from its inputs out of this repair (its settings say why).
+if {[info exists eco_test_hold_inputs] && !$eco_test_hold_inputs} {
+  set_false_path -hold -from [all_inputs]
+}
 set hold_wns [worst_slack -min]
 if {![info exists eco_test_hold] || !$eco_test_hold || $hold_wns >= 0} {
   puts "eco: no test-mode hold repair (hold [format %.1f $hold_wns] ps)"
@@ -31,7 +35,7 @@ set cells_before [cell_states]
 if {[info exists hold_delay_cells]} {
   unset_dont_use $hold_delay_cells
 }
-repair_timing -hold
+repair_timing -hold -hold_missed_only -skip_cell_moves
 legalize_changed $cells_before
 set changed_cells [unroute_changed $cells_before]
 global_route -end_incremental

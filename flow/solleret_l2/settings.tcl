@@ -79,6 +79,11 @@ set route_global_setup_repair 0
 # -213 to -659 ps; without it, 8,320 tracks and -167 ps (scratch runs on the tree stage of the
 # commit that follows runs/solleret_l2/timing_7d557a2.rst).
 set route_global_design_repair 0
+# Nor hold, which the ECO stages repair on the extracted wires: hold repair on the global routes
+# took the top's hold buffers from 4.50% of cell area to 9.65%, and the final layout to 10.14%,
+# over the limit of 10%. Without it the final layout held 5.70% (scratch runs on the tree stage
+# of 80e12e9).
+set route_global_hold_repair 0
 # The detailed router of the top may take up to 45 minutes while its count of violations falls.
 set route_time_limit_s 2700
 # The routed top gets an ECO for its last setup misses: sizing and threshold swaps on the extracted
@@ -89,6 +94,13 @@ set eco_repair 1
 set eco_setup_margin 20
 # Hold in the test modes gets an ECO of its own ahead of that one (flow/eco_test.tcl says why).
 set eco_test_hold 1
+# It leaves the paths from the top's inputs alone. Their hold in shift counts from the phase
+# clocks' arrival, which differs from the core clock's by tens of ps at the pin registers, and
+# by about 120 ps at the partitions for the scan inputs of phases 1 to 3, since no register of the
+# top runs on those phases. Padding them cost the same paths up to 166 ps of setup in function
+# (scratch ECOs on the routed top of 80e12e9): the scan inputs into the partitions, and the
+# compute inputs into the ports' ready and credit registers.
+set eco_test_hold_inputs 0
 
 # Pins. The south edge takes a pin every 0.192 um (four M5 tracks, three M7 tracks), centred,
 # alternating between M5 and M7, so each layer holds a pin every 0.384 um. The north edge takes a
