@@ -136,7 +136,8 @@ that the run exists or is scheduled but has not yet been seen to pass on the des
        2c8994a) and corrects the top's size to about 37,400 cells and the block's to about 250,000.
      - Trial synthesis of both levels: cell and flop counts per unit against the inventory.
      - passed: synthesis of RTL 5a763fa gives the bank 23,430 cells (4,932 registers, MT_DEPTH 16)
-       and the top 37,603 cells (13,231 registers)
+       and the top 37,603 cells (13,231 registers); with the pin registers and deeper port queues
+       of RTL e56f4f0 the top has 48,592 cells (16,935 registers), and the inventory follows
    * - DR-12
      - At 1.2 to 1.5 W/mm2 and about 40 bumps a rail, the top drops 1.2% to 3.0% depending on how
        bumps feed M9, and the partition only 0.2% to 0.3%, so a split that favours the partition

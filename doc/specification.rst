@@ -1263,6 +1263,11 @@ planned size of the top to about 37,400 cells. The table splits the count by uni
 figures are estimates: about 3,200 cells that carry no unit's name were assigned to the unit that
 they connect to.
 
+The pin registers, the ingress queues of four entries and the egress queues of two entries of
+commit e56f4f0 bring the top to 48,592 cells and 16,935 registers at synthesis. That is within
+the size limit of 1.5 times 36,000 cells, and we correct the planned size of the top to about
+48,600 cells.
+
 .. list-table:: Synthesis of the top by unit, commit 2c8994a
    :header-rows: 1
    :widths: 40 20 20
@@ -1308,7 +1313,7 @@ Block size
 ----------
 
 A placed bank holds about 26,500 cells: the placement of the bank at commit 2800a0f had 26,562 logic
-cells. The block then comes to about 8 x 26,500 + 37,400, about 250,000 placed cells, and we
+cells. The block then comes to about 8 x 26,500 + 48,600, about 260,000 placed cells, and we
 correct the requirements' estimate of 194,000 to that figure. The difference is the top's, as
 above, and the bank's repair and clock cells after placement, which the estimate of 22,000 cells a
 partition leaves out.
@@ -1531,11 +1536,11 @@ Sizes and margins
      - 2.0% + 0.4%
      - 3% at 1.25 times peak is 2.4% at peak.
    * - Top cells
-     - about 37,400
+     - about 48,600
      - Synthesis with black-box banks, corrected from 18,000.
    * - Placed cells of the block
-     - about 250,000
-     - 8 x 26,500 + 37,400, corrected from 194,000.
+     - about 260,000
+     - 8 x 26,500 + 48,600, corrected from 194,000.
 
 The throughput goals follow. With each port reading its own bank every cycle, each arbiter grants
 one request a cycle, each bank issues one read a cycle against six request credits and six
@@ -1563,7 +1568,7 @@ Risks
   its channels carry about 3,000 pins' worth of bus.
 * Both crossbars fan every port out to every bank over the port end of the die. Placed timing of the
   arbitration loops, with their wire lengths, settles DR-13.
-* The top's cell count is about twice the architecture's estimate, and the block's about 250,000
+* The top's cell count is about twice the architecture's estimate, and the block's about 260,000
   against 194,000, as the flop inventory shows.
 * Where WRITEs and atomics to different words alternate, a bank performs two stores in five cycles,
   below the one every second cycle of the requirements. An atomic at t keeps t+1 free and writes at
