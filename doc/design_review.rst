@@ -158,12 +158,12 @@ that the run exists or is scheduled but has not yet been seen to pass on the des
      - The crossbars and the port queues sit together over the port end of the die. The long haul to
        the banks is separate credited stages, with a spare stage if placement needs it.
      - Placed timing of the top at SS on the arbitration paths, with their wire lengths.
-     - open: on the 12 um floorplan every loop had 68 to 125 ps of slack at placement over 214 to
-       345 um of wire (``arbitration.rpt``, flow 6b42b92), but that top did not route. On the routed
-       top of flow 7d557a2 setup misses by 337 ps at SS: the request loop ends at the ingress
-       queues' clock-gate enables, clocked 250 to 370 ps before the flops they gate, and the
-       ports' inputs reach entries placed far from their pins
-       (``runs/solleret_l2/floorplan_4ec021e.rst``).
+     - passed in the flow's timing: on the routed top of flow d82753d (RTL e56f4f0) every path at
+       SS meets setup with 4.6 ps to spare after the ECO, the arbitration loops included, and flat
+       timing across both levels reads -2.3 ps on one input path and meets every loop. The routed top
+       of flow 7d557a2 had missed by 337 ps, where the inputs reached ingress entries 270 um from
+       their pins; the pin register of e56f4f0 gives that wire a cycle
+       (``runs/solleret_l2/timing_7d557a2.rst``, ``runs/solleret_l2/route_e56f4f0.rst``).
    * - SR-1
      - After a capture, shifting resumes with the phase count wherever the capture left it, so the
        next burst starts on a later phase and the chains shift out of order.

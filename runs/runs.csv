@@ -8,3 +8,7 @@ shift_ir_6b42b92,l2_bank,5a763fa,sign-off power and ir on the shift workload; 9.
 signoff_top_6b42b92,solleret_l2,5a763fa,whole sign-off on the unrouted top; 7 passed; layout checks stop on the missing final DEF,,,,,,,runs/solleret_l2/route_global_6b42b92.rst
 route_4ec021e,solleret_l2,5a763fa,detailed route; 10486 router violations; extraction refused,-249.2,-39950.8,-41.1,24802,10486 router,,runs/solleret_l2/floorplan_4ec021e.rst
 signoff_7d557a2,solleret_l2,5a763fa,whole sign-off on the routed top; timing and layout items open,-283.1,,-0.1,7377,44 router; 6330 deck (512 of 2556 windows),11526.1,runs/solleret_l2/floorplan_4ec021e.rst
+route_ae09406,solleret_l2,e56f4f0,final; 0 router violations; flat timing func SS -31.6 and shift/capture hold -83.7,-20.4,-40.9,7.8,8320,0 router,,runs/solleret_l2/route_e56f4f0.rst
+eco_05d6012,solleret_l2,e56f4f0,final after the functional ECO; sign-off stopped after lvs and grid,4.7,0.0,7.8,8320,0 router; 6113 M4.W.3 and 20 V1.S.3 deck (512 of 2556 windows),,runs/solleret_l2/route_e56f4f0.rst
+final_d82753d,solleret_l2,e56f4f0,final after the test-mode and functional ECOs; flat timing func SS -2.3 and capture SS hold -10.3,4.6,0.0,0.2,8426,0 router,11969.9,runs/solleret_l2/route_e56f4f0.rst
+signoff_l2_bank_e56f4f0,l2_bank,e56f4f0,whole sign-off on the layout of 6b42b92 (build of 05d6012) with the bench of e56f4f0; OPEN on mutants (24 of 30),57.1,0.0,9.7,3,0 deck (45 of 225 windows),3811.7,runs/l2_bank/signoff_6b42b92.rst

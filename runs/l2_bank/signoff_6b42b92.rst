@@ -103,6 +103,26 @@ New bench cases raised the mutant check to 25 of 30 (83.3%) and the control draw
 with ``--only mutants`` on the bench of the commit that follows 6b42b92 in the log. The bench's
 README gives the five survivors and why each stays.
 
+Whole run with the top's RTL of e56f4f0
+---------------------------------------
+
+The bank's layout and RTL are unchanged at e56f4f0, but its bench is the top's, whose pin register
+raised the read-hit latency to 9 cycles. ``signoff run signoff/l2_bank.toml --record`` ran whole on
+the bank's build at flow commit 05d6012 (final DEF hash 826e1b142015e7a5, as at 6b42b92):
+
+.. code-block:: text
+
+   SIGNOFF OPEN l2_bank (not signed off): 26 passed; open: mutants
+   slack     setup +57.1 ps func SS, hold +9.7 ps func FF
+   ir        1.343% VDD, 1.280% VSS (at most 2.4)
+   power     69.57 mW
+   mutants   24 of 30 (80%), control 20 of 20
+
+Mutant 0 (``op == OP_READ`` with bit 3 of the opcode inverted, in the choice to send a request to
+the miss table early) survived: the random run that had caught it no longer meets the case with the
+new latency. The other five survivors are those that the bench's README explains. The shift run
+(``--only power,ir`` of ``signoff/l2_bank_shift.toml``) read 9.59 mW and 0.152% drop, as before.
+
 Not checked
 -----------
 
