@@ -1328,6 +1328,30 @@ module solleret_l2_tb;
       end
   endtask
 
+  // DR-01 one slot behind a READ miss. In every bank a port READs a word of an absent line and WRITEs
+  // the whole word in the next cycle, so the two issue back to back. The WRITE must follow the READ
+  // into the miss table. Had it allocated the line instead, the READ's replay would hit the WRITE's
+  // dirty bytes before any data was written, and answer without reading the line from memory. Set 56
+  // is empty in every bank at this point, so such a WRITE would always find a free way.
+  task automatic write_behind_read_miss();
+    logic [39:0] addr;
+    for (int b = 0; b < BANKS; b++) begin
+      addr = make_addr(directed_tag(21, b), 56, b, 3);
+      void'(send(b, OP_READ, addr, 64'd0, 8'hFF));
+      void'(send(b, OP_WRITE, addr, {32'hF011_0000 + 32'(b), 32'h0F11_0000 + 32'(b)}, 8'hFF));
+      void'(send(b, OP_READ, addr, 64'd0, 8'hFF));
+    end
+    wait_idle("WRITE right behind a READ miss");
+
+    // The READ's bytes are held by memory alone, so its answer needs one fill of the line.
+    for (int b = 0; b < BANKS; b++) begin
+      addr = make_addr(directed_tag(21, b), 56, b, 3);
+      check(count_link_requests(line_address(addr), 0) == 1,
+            $sformatf("DR-01, WRITE right behind a READ miss, bank %0d: line read %0d times from memory, expected once",
+                      b, count_link_requests(line_address(addr), 0)));
+    end
+  endtask
+
   // Run: misses, evictions of dirty bytes, partial lines, read-modify-write hazards, DR-01, DR-05 and
   // streaming stores to an absent line (second review, case c)
   task automatic run_lines();
@@ -1442,6 +1466,7 @@ module solleret_l2_tb;
     streaming_stores_new_line();
     writeback_then_reallocation();
     partial_writes_keep_chunk();
+    write_behind_read_miss();
 
     final_flush_and_compare();
 
