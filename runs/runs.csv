@@ -12,3 +12,4 @@ route_ae09406,solleret_l2,e56f4f0,final; 0 router violations; flat timing func S
 eco_05d6012,solleret_l2,e56f4f0,final after the functional ECO; sign-off stopped after lvs and grid,4.7,0.0,7.8,8320,0 router; 6113 M4.W.3 and 20 V1.S.3 deck (512 of 2556 windows),,runs/solleret_l2/route_e56f4f0.rst
 final_d82753d,solleret_l2,e56f4f0,final after the test-mode and functional ECOs; flat timing func SS -2.3 and capture SS hold -10.3,4.6,0.0,0.2,8426,0 router,11969.9,runs/solleret_l2/route_e56f4f0.rst
 signoff_l2_bank_e56f4f0,l2_bank,e56f4f0,whole sign-off on the layout of 6b42b92 (build of 05d6012) with the bench of e56f4f0; OPEN on mutants (24 of 30),57.1,0.0,9.7,3,0 deck (45 of 225 windows),3811.7,runs/l2_bank/signoff_6b42b92.rst
+signoff_d82753d,solleret_l2,e56f4f0,whole sign-off on the routed top (partial at landing); 17 passed; drc slack electrical open or failed,-8.4,-22.8,-108.1,8426,6167 deck (512 of 2556 windows),11969.9,runs/solleret_l2/route_e56f4f0.rst

@@ -147,3 +147,38 @@ The final layout of d82753d: 78,910 logic cells, 11,969.9 um2, hold buffers 4.53
 clock latency 662.9 ps at SS with 53.1 ps of skew. The test-mode ECO inserted 52 hold buffers
 (shift hold -71.8 ps before, +0.6 ps at FF after); the functional ECO changed 21 cells (setup
 -16.8 to +4.6 ps, hold -12.9 to +0.2 ps). The picture ``final.png`` beside this record shows it.
+
+Whole sign-off run of d82753d
+-----------------------------
+
+``signoff run signoff/solleret_l2.toml -j 13`` on the build of flow commit d82753d, with the
+configuration and pending list of the commit after it. A first start died when the disk filled
+during its DRC; this is the second. The items that had reported when this record was written, in
+the order they ended:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, bench, design, equiv, coverage, rtl, placement, gatesim, mutants,
+         crossings, lvs (7 of 7), grid, macros, parasitics, corners
+   N/A   antenna    the kit has no antenna rules
+   OPEN  drc        6,148 M4.W.3 and 19 V1.S.3 in 512 of 2,556 windows
+   FAIL  electrical 9 of 19: slew at the clock muxes' A2 pins 0.93 ns at SS (limit 0.32), on the
+                    test_mode net; port_buffers: mem2_req_ready, scan_phase
+   OPEN  slack      48 of 54:
+         setup/func/SS     -8.4 ps  u_xbar_req.haul_residue[10] -> u_bank2/req_residue[2], 4 endpoints
+         hold/shift/SS   -108.1 ps  scan_in[10] -> u_bank2/scan_in[2], 21 endpoints
+         hold/shift/FF    -72.4 ps  the same kind, 36 endpoints
+         hold/capture/SS   -2.8 ps  apb_pwdata[2] -> u_apb.cmd_inject_banks_q[2]
+         hold/capture/FF  -10.8 ps  u_rst.u_core_to_apb_sync.first_stage -> u_link4 SI, 13 endpoints
+
+routing, power, ir, clocks, sdc, constrained, exceptions, levels and record had not reported.
+``signoff run signoff/solleret_l2_shift.toml --only power,ir`` passed both: 16.05 mW and 0.554%
+drop (VSS; 0.530% VDD). The bank's shift run gave 9.59 mW and 0.152%.
+
+Flat timing of the same build (``make flat-timing``): func SS setup -2.3 ps (cu2_rsp_ready into an
+egress clock gate), func FF hold +0.7, shift SS setup +111.1 and hold +9.6, shift FF hold -1.3
+(u_ctrl into u_apb), capture SS setup +32.6 and hold -10.3 (apb_pwdata into u_apb), capture FF hold
+-5.8. The scan inputs into the partitions meet hold there. ``make shiftsim-solleret_l2`` flushed 32
+of 32 chains.
+
+Not checked: DRC outside the 512 sampled windows; the items listed above as not reported.
