@@ -148,8 +148,9 @@ that the run exists or is scheduled but has not yet been seen to pass on the des
        the partition's IR run takes its sources at those landings.
      - Sign-off IR at each level in function and shift, and the project's summed-IR script.
      - open: the bank's functional drop is 1.34% at its M7 landings (sign-off of 6b42b92), within
-       the locked 2.4% but over its planned share of 0.4%. The top is not routed, so neither its
-       drop nor the sum is measured, and the shift runs did not start.
+       the locked 2.4% but over its planned share of 0.4%. On the routed top of flow d82753d the
+       shift drop is 0.55% for the top and 0.15% for the bank; the top's functional drop had not
+       reported, so the functional sum is not measured.
    * - DR-13
      - Queue head to arbiter, grant and pop must close in 943 ps, about 350 um of wire each way at
        SS. With the queues over the ports and the arbiters by the far banks, the loop misses by 90 to
