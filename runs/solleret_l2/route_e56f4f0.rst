@@ -159,7 +159,8 @@ the order they ended:
 .. code-block:: text
 
    PASS  lock, size, structure, bench, design, equiv, coverage, rtl, placement, gatesim, mutants,
-         crossings, lvs (7 of 7), grid, macros, parasitics, corners
+         crossings, lvs (7 of 7), grid, macros, parasitics, corners, power (4 of 4, each bank
+         counted with the 69.57 mW of its own run)
    N/A   antenna    the kit has no antenna rules
    OPEN  drc        6,148 M4.W.3 and 19 V1.S.3 in 512 of 2,556 windows
    FAIL  electrical 9 of 19: slew at the clock muxes' A2 pins 0.93 ns at SS (limit 0.32), on the
@@ -171,7 +172,7 @@ the order they ended:
          hold/capture/SS   -2.8 ps  apb_pwdata[2] -> u_apb.cmd_inject_banks_q[2]
          hold/capture/FF  -10.8 ps  u_rst.u_core_to_apb_sync.first_stage -> u_link4 SI, 13 endpoints
 
-routing, power, ir, clocks, sdc, constrained, exceptions, levels and record had not reported.
+routing, ir, clocks, sdc, constrained, exceptions, levels and record had not reported.
 ``signoff run signoff/solleret_l2_shift.toml --only power,ir`` passed both: 16.05 mW and 0.554%
 drop (VSS; 0.530% VDD). The bank's shift run gave 9.59 mW and 0.152%.
 
