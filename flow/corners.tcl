@@ -71,6 +71,22 @@ proc time_scan_paths {} {
   }
 }
 
+# Slew, load and fanout repair on every net. The functional constraints hold test_mode at 0, and
+# the timer gives a net behind a constant no transition at its driver, so repair passes such nets
+# by: on the top of d82753d the test_mode net into the ten clock muxes stood on one inverter, with
+# a slew of 0.93 ns at SS in sign-off, which reads it. test_mode is free during the repair, and
+# held at its functional value again after it.
+proc repair_design_every_net {} {
+  set test_mode [get_ports -quiet test_mode]
+  if {[llength $test_mode] > 0} {
+    unset_case_analysis $test_mode
+  }
+  repair_design
+  if {[llength $test_mode] > 0} {
+    set_case_analysis 0 $test_mode
+  }
+}
+
 # Latency of the clock's rising edge at a pin at one corner, midway between early and late
 proc clock_arrival {pin corner} {
   with_output_to_variable report [list report_arrival -scene $corner -digits 3 $pin]

@@ -38,8 +38,15 @@ if {$hold_wns < 0} {
   repair_timing -hold -hold_missed_only -skip_cell_moves
 }
 if {[worst_slack -max] < $setup_goal} {
+  # A level's settings may price area lower than the default, so that sizing goes on to the
+  # margin (they say why).
+  if {[info exists eco_area_per_period]} {
+    set_opt_config -area_per_period $eco_area_per_period
+  }
   repair_timing -setup -sequence {size vt_swap} -setup_margin $setup_goal
 }
+# Slew and load that the routed wires broke, and the nets behind test_mode
+repair_design_every_net
 legalize_changed $cells_before
 set changed_cells [unroute_changed $cells_before]
 global_route -end_incremental

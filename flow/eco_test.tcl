@@ -21,8 +21,10 @@ foreach corner $corners {
 if {[info exists eco_test_hold_inputs] && !$eco_test_hold_inputs} {
   set_false_path -hold -from [all_inputs]
 }
+# A level may aim above 0 (its settings say why).
+set hold_goal [expr {[info exists eco_test_hold_margin_ps] ? $eco_test_hold_margin_ps : 0}]
 set hold_wns [worst_slack -min]
-if {![info exists eco_test_hold] || !$eco_test_hold || $hold_wns >= 0} {
+if {![info exists eco_test_hold] || !$eco_test_hold || $hold_wns >= $hold_goal} {
   puts "eco: no test-mode hold repair (hold [format %.1f $hold_wns] ps)"
   take_layout 9_route 10_eco_test
   exit
@@ -35,7 +37,7 @@ set cells_before [cell_states]
 if {[info exists hold_delay_cells]} {
   unset_dont_use $hold_delay_cells
 }
-repair_timing -hold -hold_missed_only -skip_cell_moves
+repair_timing -hold -hold_missed_only -skip_cell_moves -hold_margin $hold_goal
 legalize_changed $cells_before
 set changed_cells [unroute_changed $cells_before]
 global_route -end_incremental

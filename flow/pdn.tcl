@@ -55,12 +55,45 @@ if {[file exists $flow_dir/$level/pdn.tcl]} {
     set lower $upper
   }
 
-  # Macros: their M4 supply pins meet the first strap layer above them.
+  # Macros: their M4 supply pins meet the first strap layer above them, one row of cuts to each
+  # pin (legal_landings says why).
   define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
-  connect_layers macros M4 [lindex $pdn_straps 0 0]
+  add_pdn_connect -grid macros -layers [list M4 [lindex $pdn_straps 0 0]] -max_rows 1
+}
+
+# The kit's rules forbid M4 whose height is an even multiple of its minimum width (M4.W.3). The
+# macros' M4 supply pins are 0.096 um tall, and the grid builder widens each via's M4 enclosure to
+# the pin's height. Each generated via with such an M4 landing loses that widening: its M4 then
+# has the cut's height, the minimum width, and stays inside the pin.
+proc legal_landings {} {
+  set block [ord::get_db_block]
+  set m4 [[ord::get_db_tech] findLayer M4]
+  set min_width [$m4 getMinWidth]
+  set fixed 0
+  foreach via [$block getVias] {
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] ne $m4} {
+        continue
+      }
+      set height [expr {[$box yMax] - [$box yMin]}]
+      if {$height % (2 * $min_width) != 0} {
+        continue
+      }
+      if {![$via hasParams] || [[$via getViaParams] getBottomLayer] ne $m4} {
+        fail "via [$via getName] has an M4 landing [to_microns $height] um tall that the grid can't change"
+      }
+      set params [$via getViaParams]
+      $params setYBottomEnclosure 0
+      $via setViaParams $params
+      incr fixed
+      break
+    }
+  }
+  puts "pdn: $fixed vias with even-multiple M4 landings cut to the minimum height"
 }
 
 pdngen
+legal_landings
 
 check_supplies
 check_power_grid -net VDD -floorplanning

@@ -50,6 +50,15 @@ foreach phase {0 1 2 3} {
     lappend phase_inputs "scan_in\[$bit\]"
   }
   set phase_clock [at_mean_arrival sclk$phase]
+  # Phases 1 to 3 clock no register of the top, only partitions, whose registers the top sees
+  # through their timing views. Without a register the budget would count from the phase's ideal
+  # edge, which comes about 120 ps before the tree reaches the partitions. It counts instead from
+  # the clock pin of the group's first partition, the nearest point to its registers that the
+  # top sees. Flat timing sees the registers and keeps their mean arrival.
+  set first_partition [get_pins -quiet "u_bank[expr {2 * $phase}]/clk"]
+  if {"-reference_pin" ni $phase_clock && [llength $first_partition] == 1} {
+    lappend phase_clock -reference_pin $first_partition
+  }
   set_input_delay {*}$phase_clock -max $scan_budget [get_ports $phase_inputs]
   set_input_delay {*}$phase_clock -min 0 [get_ports $phase_inputs]
 }

@@ -92,15 +92,23 @@ set route_time_limit_s 2700
 # router violation (scratch run of the ECO stage on that layout).
 set eco_repair 1
 set eco_setup_margin 20
+# Sizing weighs area at its default price, 1.2% of area for 1% of period, and on the routed top
+# of d82753d it stopped 15 ps short of the margin with 66,398 um2 free (RSZ-9933). Area counts
+# for little here, so it is priced at 20%.
+set eco_area_per_period 20
 # Hold in the test modes gets an ECO of its own ahead of that one (flow/eco_test.tcl says why).
 set eco_test_hold 1
-# It leaves the paths from the top's inputs alone. Their hold in shift counts from the phase
-# clocks' arrival, which differs from the core clock's by tens of ps at the pin registers, and
-# by about 120 ps at the partitions for the scan inputs of phases 1 to 3, since no register of the
-# top runs on those phases. Padding them cost the same paths up to 166 ps of setup in function
-# (scratch ECOs on the routed top of 80e12e9): the scan inputs into the partitions, and the
-# compute inputs into the ports' ready and credit registers.
-set eco_test_hold_inputs 0
+# It repairs the paths from the top's inputs too. Their hold in shift counts from the phase
+# clocks' mean arrival; for phases 1 to 3, which clock only partitions, from the first partition's
+# clock pin (the shift constraints say why). Left out, as in flow d82753d, the APB inputs missed
+# hold in capture at sign-off by 2.8 ps at SS.
+set eco_test_hold_inputs 1
+# It aims for 12 ps. Sign-off's extraction reads long clock branches slower than the flow's: on
+# the shift path from the APB domain's u_rst.u_core_to_apb_sync into u_link4 of flow d82753d, the
+# capture branch arrived 15.6 ps later at FF in sign-off, and hold read -10.8 ps there against
+# +1.1 ps in the flow (scratch timing of that layout under the shift constraints, fast corner
+# alone). On that layout 523 ends of the test modes held under 10 ps at FF, and 3,378 under 15 ps.
+set eco_test_hold_margin_ps 12
 
 # Pins. The south edge takes a pin every 0.192 um (four M5 tracks, three M7 tracks), centred,
 # alternating between M5 and M7, so each layer holds a pin every 0.384 um. The north edge takes a
@@ -163,6 +171,11 @@ set m7_offset       2.7
 # Rails along the rows of the channels and strips, tied up to the M7 straps
 set pdn_rail_layer  M1
 set pdn_rail_width  0.018
+# M2 rails over the M1 rails, as in the partition: the grid's V1 cuts under each M7 strap then sit
+# on an M2 rail, not beside the router's V1 cuts onto cell pins. Without them the whole sign-off
+# run of flow d82753d found 19 V1.S.3 corner-spacing markers in 512 windows, every one under an M7
+# strap's via stack.
+set pdn_rail_cap_layer M2
 
 # Wire values that the kit's RC file leaves out, from its extraction rules, in kohm per um
 set m8_resistance   8.4e-3
