@@ -87,6 +87,45 @@ proc repair_design_every_net {} {
   }
 }
 
+# A buffer at each port that has none after repair. buffer_ports passes by the ports that case
+# analysis holds constant, such as the top's scan_phase, which a gate behind test_mode drives; and
+# repair may take a port's buffer out, as the tree stage's repair did at the top's mem2_req_ready.
+# Setting repair to keep port buffers (set_opt_config -keep_port_buffers) also stands the input
+# buffers at their pins, which left the top's tree stage at -373 ps of setup against -58.5 ps.
+# An input that meets no cell needs none.
+proc buffer_left_ports {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set added {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || $name in $clock_ports} {
+      continue
+    }
+    set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+    if {[llength $cells] == 0 || ([llength $cells] == 1
+        && [get_property [get_lib_cells -of_objects [get_cells [[lindex $cells 0] getName]]] is_buffer])} {
+      continue
+    }
+    set buffer_name port_[regsub -all {[^A-Za-z0-9]+} $name _]
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell $::port_buffer_cell -net [get_nets [$net getName]] \
+        -buffer_name $buffer_name -net_name $buffer_name
+    } else {
+      insert_buffer -buffer_cell $::port_buffer_cell -load_pins [get_ports $name] \
+        -buffer_name $buffer_name -net_name $buffer_name
+    }
+    lappend added $name
+  }
+  puts "buffer_left_ports: [llength $added] ports buffered: [join $added]"
+}
+set port_buffer_cell BUFx2_ASAP7_75t_R
+
 # Latency of the clock's rising edge at a pin at one corner, midway between early and late
 proc clock_arrival {pin corner} {
   with_output_to_variable report [list report_arrival -scene $corner -digits 3 $pin]

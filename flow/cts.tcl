@@ -11,46 +11,8 @@ set_layout_rules
 time_scan_paths
 
 # A buffer at every port, so that the level above sees one cell's pin load and drive on each
-# one, whatever the logic behind it. Repair keeps them: without that setting the tree stage's
-# repair took out the buffer of the top's mem2_req_ready.
-set_opt_config -keep_port_buffers 1
+# one, whatever the logic behind it.
 buffer_ports
-
-# buffer_ports passes by the ports that case analysis holds constant, such as the top's scan_phase,
-# which a gate behind test_mode drives. Each such port gets its buffer here.
-proc buffer_left_ports {} {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  set added 0
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    set net [$bterm getNet]
-    if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || $name in $clock_ports} {
-      continue
-    }
-    set cells [lmap iterm [$net getITerms] { $iterm getInst }]
-    if {[llength $cells] == 1
-        && [get_property [get_lib_cells -of_objects [get_cells [[lindex $cells 0] getName]]] is_buffer]} {
-      continue
-    }
-    set buffer_name port_[regsub -all {[^A-Za-z0-9]+} $name _]
-    if {[$bterm getIoType] eq "INPUT"} {
-      insert_buffer -buffer_cell $::port_buffer_cell -net [get_nets [$net getName]] \
-        -buffer_name $buffer_name -net_name $buffer_name
-    } else {
-      insert_buffer -buffer_cell $::port_buffer_cell -load_pins [get_ports $name] \
-        -buffer_name $buffer_name -net_name $buffer_name
-    }
-    incr added
-  }
-  puts "cts: $added ports buffered that buffer_ports passed by"
-}
-set port_buffer_cell BUFx2_ASAP7_75t_R
-buffer_left_ports
 
 # The clock routes on M5; its estimate uses M5's resistance, not the platform's mean of all layers.
 set_wire_rc -clock -layer M5
@@ -224,6 +186,7 @@ if {[info exists hold_delay_cells]} {
   unset_dont_use $hold_delay_cells
 }
 repair_timing -hold -hold_margin [expr {[info exists hold_margin_ps] ? $hold_margin_ps : 10}]
+buffer_left_ports
 detailed_placement
 check_placement -verbose
 

@@ -47,6 +47,7 @@ if {[worst_slack -max] < $setup_goal} {
 }
 # Slew and load that the routed wires broke, and the nets behind test_mode
 repair_design_every_net
+buffer_left_ports
 legalize_changed $cells_before
 set changed_cells [unroute_changed $cells_before]
 global_route -end_incremental
