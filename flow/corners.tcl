@@ -87,6 +87,42 @@ proc repair_design_every_net {} {
   }
 }
 
+# Slew and load repair on the nets that break a limit, with test_mode free, and on no other net.
+# On a routed top, repair_design on every net buffers each net into or over a partition for
+# sharper edges as well: on the top of 87fabe9 it put 1,607 buffers into 1,602 nets, the router
+# then left 2,939 violations, and setup fell from -149 ps to -260 ps. The other nets are held
+# untouched meanwhile.
+proc repair_limit_violators {} {
+  set test_mode [get_ports -quiet test_mode]
+  if {[llength $test_mode] > 0} {
+    unset_case_analysis $test_mode
+  }
+  with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+  set violating_nets {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      foreach net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]] {
+        dict set violating_nets [get_full_name $net] $net
+      }
+    }
+  }
+  puts "repair_limit_violators: [dict size $violating_nets] nets break a slew or load limit"
+  if {[dict size $violating_nets] > 0} {
+    set held {}
+    foreach net [get_nets *] {
+      if {![dict exists $violating_nets [get_full_name $net]]} {
+        lappend held $net
+      }
+    }
+    set_dont_touch $held
+    repair_design
+    unset_dont_touch $held
+  }
+  if {[llength $test_mode] > 0} {
+    set_case_analysis 0 $test_mode
+  }
+}
+
 # A buffer at each port that has none after repair. buffer_ports passes by the ports that case
 # analysis holds constant, such as the top's scan_phase, which a gate behind test_mode drives; and
 # repair may take a port's buffer out, as the tree stage's repair did at the top's mem2_req_ready.

@@ -174,6 +174,77 @@ read_constraints
 set_propagated_clock [all_clocks]
 time_scan_paths
 estimate_parasitics -placement
+
+# A level whose test clock drives registers of its own beside the phase gates names them in its
+# settings (they say why). They take their clock from the net of the latest phase gate's clock pin.
+proc pin_arrival {pin_name clock_name} {
+  with_output_to_variable report [list report_arrival -scene slow -digits 3 [get_pins $pin_name]]
+  if {![regexp "\\($clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
+    fail "no arrival of $clock_name at $pin_name"
+  }
+  return [expr {($early + $late) / 2}]
+}
+if {[info exists test_clock_registers]} {
+  # Instances by their names as the timer prints them, without the database's escapes
+  proc instances_matching {patterns} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          lappend found $inst
+          break
+        }
+      }
+    }
+    return $found
+  }
+  set latest_gate ""
+  foreach gate [instances_matching $phase_gates] {
+    set arrival [pin_arrival "[$gate getName]/CLK" $test_clock]
+    if {$latest_gate eq "" || $arrival > $latest_arrival} {
+      set latest_gate $gate
+      set latest_arrival $arrival
+    }
+  }
+  if {$latest_gate eq ""} {
+    fail "no phase gate matches $phase_gates"
+  }
+  set gate_net [[$latest_gate findITerm CLK] getNet]
+  set moved {}
+  foreach register [instances_matching $test_clock_registers] {
+    set iterm [$register findITerm CLK]
+    $iterm disconnect
+    $iterm connect $gate_net
+    lappend moved [$register getName]
+  }
+  if {[llength $moved] == 0} {
+    fail "no register matches $test_clock_registers"
+  }
+  puts "cts: [llength $moved] registers of $test_clock moved to the clock net of [$latest_gate getName]\
+    ([format %.1f $latest_arrival] ps at SS): [join $moved]"
+  # The tree's buffers that drove only them now drive nothing, and go.
+  set removed 0
+  set found_idle 1
+  while {$found_idle} {
+    set found_idle 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] == 1} {
+        set idle_net [$output getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $idle_net
+        incr removed
+        set found_idle 1
+      }
+    }
+  }
+  puts "cts: $removed clock buffers that drove nothing removed"
+  estimate_parasitics -placement
+}
 report_stage 7_cts_tree
 
 # Repair: slew and load first, scan_en's tree among them, then setup at the slow corner, then hold

@@ -45,8 +45,8 @@ if {[worst_slack -max] < $setup_goal} {
   }
   repair_timing -setup -sequence {size vt_swap} -setup_margin $setup_goal
 }
-# Slew and load that the routed wires broke, and the nets behind test_mode
-repair_design_every_net
+# Slew and load that the routed wires broke, and the nets behind test_mode, on those nets alone
+repair_limit_violators
 buffer_left_ports
 legalize_changed $cells_before
 set changed_cells [unroute_changed $cells_before]

@@ -17,14 +17,20 @@ foreach corner $corners {
   read_spef -corner $corner $build_dir/9_route.spef
 }
 
+# A level may price the clock's late edge higher than its constraints do (its settings say why).
+# The derate counts on the branches that launch and capture do not share, so paths between far
+# parts of the tree get the most margin.
+if {[info exists eco_test_clock_late_derate]} {
+  set_timing_derate -late -clock -cell_delay $eco_test_clock_late_derate
+  set_timing_derate -late -clock -net_delay $eco_test_clock_late_derate
+}
+
 # A level may keep the paths from its inputs out of this repair (its settings say why).
 if {[info exists eco_test_hold_inputs] && !$eco_test_hold_inputs} {
   set_false_path -hold -from [all_inputs]
 }
-# A level may aim above 0 (its settings say why).
-set hold_goal [expr {[info exists eco_test_hold_margin_ps] ? $eco_test_hold_margin_ps : 0}]
 set hold_wns [worst_slack -min]
-if {![info exists eco_test_hold] || !$eco_test_hold || $hold_wns >= $hold_goal} {
+if {![info exists eco_test_hold] || !$eco_test_hold || $hold_wns >= 0} {
   puts "eco: no test-mode hold repair (hold [format %.1f $hold_wns] ps)"
   take_layout 9_route 10_eco_test
   exit
@@ -37,7 +43,7 @@ set cells_before [cell_states]
 if {[info exists hold_delay_cells]} {
   unset_dont_use $hold_delay_cells
 }
-repair_timing -hold -hold_missed_only -skip_cell_moves -hold_margin $hold_goal
+repair_timing -hold -hold_missed_only -skip_cell_moves
 legalize_changed $cells_before
 set changed_cells [unroute_changed $cells_before]
 global_route -end_incremental

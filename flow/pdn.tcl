@@ -92,8 +92,35 @@ proc legal_landings {} {
   puts "pdn: $fixed vias with even-multiple M4 landings cut to the minimum height"
 }
 
+# A level whose grid drops V1 arrays onto M1 rails alone ends their M2 landings a little past the
+# last cut (its settings say how far, and why).
+proc v1_end_caps {end_cap} {
+  set m1 [[ord::get_db_tech] findLayer M1]
+  set m2 [[ord::get_db_tech] findLayer M2]
+  set end_cap_dbu [microns $end_cap]
+  set widened 0
+  foreach via [[ord::get_db_block] getVias] {
+    if {![$via hasParams]} {
+      continue
+    }
+    set params [$via getViaParams]
+    if {[$params getBottomLayer] ne $m1 || [$params getTopLayer] ne $m2} {
+      continue
+    }
+    if {[$params getXTopEnclosure] < $end_cap_dbu} {
+      $params setXTopEnclosure $end_cap_dbu
+      $via setViaParams $params
+      incr widened
+    }
+  }
+  puts "pdn: $widened V1 vias given M2 end-caps of $end_cap um"
+}
+
 pdngen
 legal_landings
+if {[info exists pdn_v1_end_cap]} {
+  v1_end_caps $pdn_v1_end_cap
+}
 
 check_supplies
 check_power_grid -net VDD -floorplanning

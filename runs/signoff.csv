@@ -8,15 +8,15 @@ l2_bank,bench_shift_burst_end_ns,246.4
 l2_bank,bench_shift_burst_start_ns,146.4
 l2_bank,bench_workload_end_ns,4246
 l2_bank,bench_workload_start_ns,103
-l2_bank,cell_area_um2,3811.74
+l2_bank,cell_area_um2,3820.94
 l2_bank,core_area_um2,20331.1
 l2_bank,die_area_um2,20469.9
 l2_bank,excepted_endpoints,0
 l2_bank,exceptions,5
-l2_bank,hold_slack_ns,0.009722
+l2_bank,hold_slack_ns,0.010777
 l2_bank,period_ns,0.943
-l2_bank,power_mw,69.5739
-l2_bank,setup_slack_ns,0.057076
+l2_bank,power_mw,69.5574
+l2_bank,setup_slack_ns,0.022654
 l2_bank,synth_cells,23419
 l2_bank,timed_endpoints,37779
-l2_bank,wire_length_um,280622
+l2_bank,wire_length_um,281143

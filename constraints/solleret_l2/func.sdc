@@ -39,6 +39,14 @@ set_input_delay {*}$core -max $network_budget [get_ports scan_in]
 set_input_delay {*}$core -min 0 [get_ports scan_in]
 set_output_delay {*}$core -max $network_budget [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
+# scan_in meets only the partitions' scan inputs, whose first flops take SI only while scan_en is
+# 1. In function scan_en is 0, so no edge from scan_in reaches a register; the partitions' timing
+# views time their SI arcs without that condition, and their setup met the shift mode's hold
+# padding head-on (-53 ps at the tree stage of flow 7ac4c8e before any padding). Setup from
+# scan_in is false in function; hold stays, as at every clocked port. Proof: the RTL leaves
+# scan_in unconnected, and sign-off's equivalence check holds the final netlist to that RTL with
+# scan_en at 0.
+set_false_path -setup -from [get_ports scan_in]
 set test [at_mean_arrival tclk]
 set_output_delay {*}$test -max $network_budget [get_ports scan_phase]
 set_output_delay {*}$test -min 0 [get_ports scan_phase]

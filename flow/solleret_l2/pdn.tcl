@@ -1,6 +1,6 @@
 # Top power grid. M9 straps run north-south under the bump lines, M8 straps cross them, and M7
-# straps carry the supply down: onto every partition's M6 straps, and onto the M1 and M2 rails of
-# the channels and strips.
+# straps carry the supply down: onto every partition's M6 straps, and onto the M1 rails of the
+# channels and strips.
 
 # M8 and M9 have no resistance in the kit's RC file.
 set_layer_rc -layer M8 -resistance $m8_resistance
@@ -12,11 +12,9 @@ set core_x [to_microns [$core xMin]]
 # Channels and strips
 define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid top -layer $pdn_rail_layer -width $pdn_rail_width -followpins
-add_pdn_stripe -grid top -layer $pdn_rail_cap_layer -width $pdn_rail_width -followpins
 add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing $m7_strap_space \
   -pitch $m7_pair_pitch -offset $m7_offset
-add_pdn_connect -grid top -layers [list $pdn_rail_layer $pdn_rail_cap_layer]
-add_pdn_connect -grid top -layers [list $pdn_rail_cap_layer M7]
+add_pdn_connect -grid top -layers [list $pdn_rail_layer M7]
 
 # M8 across the die
 add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -spacing $m8_strap_space \

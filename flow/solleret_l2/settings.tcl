@@ -103,12 +103,26 @@ set eco_test_hold 1
 # clock pin (the shift constraints say why). Left out, as in flow d82753d, the APB inputs missed
 # hold in capture at sign-off by 2.8 ps at SS.
 set eco_test_hold_inputs 1
-# It aims for 12 ps. Sign-off's extraction reads long clock branches slower than the flow's: on
-# the shift path from the APB domain's u_rst.u_core_to_apb_sync into u_link4 of flow d82753d, the
-# capture branch arrived 15.6 ps later at FF in sign-off, and hold read -10.8 ps there against
-# +1.1 ps in the flow (scratch timing of that layout under the shift constraints, fast corner
-# alone). On that layout 523 ends of the test modes held under 10 ps at FF, and 3,378 under 15 ps.
-set eco_test_hold_margin_ps 12
+# It prices the clock's late edge at 1.09 in place of the constraints' 1.05. Sign-off's
+# extraction reads long clock branches slower than the flow's: on the shift path from the APB
+# domain's u_rst.u_core_to_apb_sync into u_link4 of flow d82753d, the capture branch arrived
+# 15.6 ps later at FF in sign-off, the launch branch 3.7 ps, and hold read -10.8 ps there against
+# +1.1 ps in the flow. At 1.09 the flow reads that path at -13.8 ps, and 89 ends of the shift
+# mode under 0 at FF (scratch timing of that layout, shift constraints). A flat margin of 12 ps
+# instead padded 1,389 ends, among them the test clock gates' enables, and func setup fell to
+# -149 ps on u_testclk.u_gate0 (flow 87fabe9).
+set eco_test_clock_late_derate 1.09
+
+# The test clock's own registers, the phase counter and the scan_phase register, feed only the
+# phase gates' enables and the scan_phase port. The tree builder balanced them with the registers
+# behind the gates, 760 to 831 ps deep at SS, while the tree reaches u_testclk.u_gate0 at 46 ps and
+# the other gates at 450 to 530 ps: the enable of u_gate0 kept about 80 ps for clock-to-output,
+# logic and wire in function, and missed setup by 148.7 ps on the routed top of 7ac4c8e. On the
+# clock net of the latest phase gate they launch at that gate's own edge, and u_gate0 then leaves
+# them about 330 ps.
+set test_clock tclk
+set phase_gates {u_testclk.u_gate*.u_icg}
+set test_clock_registers {u_testclk.phase_count* u_testclk.scan_phase_q*}
 
 # Pins. The south edge takes a pin every 0.192 um (four M5 tracks, three M7 tracks), centred,
 # alternating between M5 and M7, so each layer holds a pin every 0.384 um. The north edge takes a
@@ -171,11 +185,13 @@ set m7_offset       2.7
 # Rails along the rows of the channels and strips, tied up to the M7 straps
 set pdn_rail_layer  M1
 set pdn_rail_width  0.018
-# M2 rails over the M1 rails, as in the partition: the grid's V1 cuts under each M7 strap then sit
-# on an M2 rail, not beside the router's V1 cuts onto cell pins. Without them the whole sign-off
-# run of flow d82753d found 19 V1.S.3 corner-spacing markers in 512 windows, every one under an M7
-# strap's via stack.
-set pdn_rail_cap_layer M2
+# The grid's V1 cuts under each M7 strap end their M2 landing 5 nm past the last cut, so that the
+# router's V1 cuts beside them keep to the kit's corner spacing (V1.S.3), which binds only cuts
+# that both lack such an end-cap. The whole sign-off run of flow d82753d found 19 V1.S.3 markers
+# in 512 windows, every one at the end of such a via. M2 rails over the M1 rails, as in the
+# partition, cure it too, but took M2 from the router: on flow 7ac4c8e the routed top kept 390
+# violations, on M4 in the spine beside the M7 straps' via stacks.
+set pdn_v1_end_cap 0.005
 
 # Wire values that the kit's RC file leaves out, from its extraction rules, in kohm per um
 set m8_resistance   8.4e-3
