@@ -45,8 +45,11 @@ if {[worst_slack -max] < $setup_goal} {
   }
   repair_timing -setup -sequence {size vt_swap} -setup_margin $setup_goal
 }
-# Slew and load that the routed wires broke, and the nets behind test_mode, on those nets alone
-repair_limit_violators
+# Slew and load that the routed wires broke, and the nets behind test_mode, on those nets alone.
+# A level may leave them to the global route's repair (its settings say why).
+if {![info exists eco_limit_repair] || $eco_limit_repair} {
+  repair_limit_violators
+}
 buffer_left_ports
 legalize_changed $cells_before
 set changed_cells [unroute_changed $cells_before]

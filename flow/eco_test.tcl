@@ -25,9 +25,19 @@ if {[info exists eco_test_clock_late_derate]} {
   set_timing_derate -late -clock -net_delay $eco_test_clock_late_derate
 }
 
-# A level may keep the paths from its inputs out of this repair (its settings say why).
-if {[info exists eco_test_hold_inputs] && !$eco_test_hold_inputs} {
-  set_false_path -hold -from [all_inputs]
+# A level may name the inputs whose paths this repair takes; the paths from its other inputs stay
+# out (its settings say why).
+if {[info exists eco_test_hold_inputs]} {
+  set left_out {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[lsearch -glob $eco_test_hold_inputs $name] < 0} {
+      lappend left_out $port
+    }
+  }
+  if {[llength $left_out] > 0} {
+    set_false_path -hold -from $left_out
+  }
 }
 set hold_wns [worst_slack -min]
 if {![info exists eco_test_hold] || !$eco_test_hold || $hold_wns >= 0} {

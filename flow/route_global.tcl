@@ -35,9 +35,12 @@ estimate_parasitics -global_routing
 report_stage 8_route_global_first [list route_overflow $first_overflow]
 
 # Repair on the routed wires, then the routes again for the nets that repair touched. A level
-# may leave slew, load and wire length to the tree stage's repair (its settings say why).
+# may repair slew and load only on the nets that break a limit, and leave wire length to the tree
+# stage's repair (its settings say why).
 if {![info exists route_global_design_repair] || $route_global_design_repair} {
   repair_design
+} else {
+  repair_limit_violators
 }
 # A level may leave setup to later stages (its settings say why).
 if {![info exists route_global_setup_repair] || $route_global_setup_repair} {

@@ -102,6 +102,12 @@ from = ["scan_en"]
 modes = ["func", "shift"]
 reason = "scan_en is held low in functional mode and high through a shift burst; capture times it as a port"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "in functional mode no tester drives scan_in, and scan_en at 0 leaves every SI pin that it reaches unselected; the functional constraints time its hold and no setup"
+
 # Inputs that the interface defines and the design reads nowhere.
 [[allow]]
 what = "unread_input"

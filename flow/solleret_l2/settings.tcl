@@ -73,11 +73,12 @@ set route_allow_congestion 1
 # grew by 30,000 cells, the overflow from 3,406 tracks to 16,808, and setup got worse (-196 to
 # -360 ps); without it, the overflow ended at 13,533. Setup stays open in this pass.
 set route_global_setup_repair 0
-# Nor does it repair slew, load or wire length on the global routes: the tree stage has repaired
-# them on the placed wires. With that repair, 21,106 buffers went into 20,391 nets of the top, the
-# second global route overflowed by 21,448 tracks against 3,675 on the first, and setup fell from
-# -213 to -659 ps; without it, 8,320 tracks and -167 ps (scratch runs on the tree stage of the
-# commit that follows runs/solleret_l2/timing_7d557a2.rst).
+# Nor does it repair slew, load or wire length on every net of the global routes, only on the
+# nets that break a limit: the tree stage has repaired the rest on the placed wires. With repair
+# on every net, 21,106 buffers went into 20,391 nets of the top, the second global route
+# overflowed by 21,448 tracks against 3,675 on the first, and setup fell from -213 to -659 ps;
+# without it, 8,320 tracks and -167 ps (scratch runs on the tree stage of the commit that follows
+# runs/solleret_l2/timing_7d557a2.rst).
 set route_global_design_repair 0
 # Nor hold, which the ECO stages repair on the extracted wires: hold repair on the global routes
 # took the top's hold buffers from 4.50% of cell area to 9.65%, and the final layout to 10.14%,
@@ -98,11 +99,14 @@ set eco_setup_margin 20
 set eco_area_per_period 20
 # Hold in the test modes gets an ECO of its own ahead of that one (flow/eco_test.tcl says why).
 set eco_test_hold 1
-# It repairs the paths from the top's inputs too. Their hold in shift counts from the phase
-# clocks' mean arrival; for phases 1 to 3, which clock only partitions, from the first partition's
-# clock pin (the shift constraints say why). Left out, as in flow d82753d, the APB inputs missed
-# hold in capture at sign-off by 2.8 ps at SS.
-set eco_test_hold_inputs 1
+# Of the top's inputs it repairs the paths from the APB and scan inputs. Their hold in shift counts
+# from the phase clocks' mean arrival; for phases 1 to 3, which clock only partitions, from the
+# first partition's clock pin (the shift constraints say why). Left out, as in flow d82753d, the
+# scan inputs missed hold in shift at sign-off by 108 ps and the APB inputs in capture by 2.8 ps;
+# no compute or link input missed there. Taken in, as in flow 1136bc6, the compute and link
+# inputs got hold buffers that cost function setup: mem0_req_ready into a clock gate of u_link0
+# kept +10.0 ps in the flow through two of them, and -6.2 ps in flat timing.
+set eco_test_hold_inputs {apb_* scan_in*}
 # It prices the clock's late edge at 1.09 in place of the constraints' 1.05. Sign-off's
 # extraction reads long clock branches slower than the flow's: on the shift path from the APB
 # domain's u_rst.u_core_to_apb_sync into u_link4 of flow d82753d, the capture branch arrived
@@ -113,16 +117,18 @@ set eco_test_hold_inputs 1
 # -149 ps on u_testclk.u_gate0 (flow 87fabe9).
 set eco_test_clock_late_derate 1.09
 
-# The test clock's own registers, the phase counter and the scan_phase register, feed only the
-# phase gates' enables and the scan_phase port. The tree builder balanced them with the registers
-# behind the gates, 760 to 831 ps deep at SS, while the tree reaches u_testclk.u_gate0 at 46 ps and
-# the other gates at 450 to 530 ps: the enable of u_gate0 kept about 80 ps for clock-to-output,
-# logic and wire in function, and missed setup by 148.7 ps on the routed top of 7ac4c8e. On the
-# clock net of the latest phase gate they launch at that gate's own edge, and u_gate0 then leaves
-# them about 330 ps.
+# The phase counter, a register of the test clock itself, feeds the phase gates' enables and the
+# scan_phase register. The tree builder balanced it with the registers behind the gates, 760 to
+# 831 ps deep at SS, while the tree reaches u_testclk.u_gate0 at 46 ps and the other gates at 450
+# to 530 ps: the enable of u_gate0 kept about 80 ps for clock-to-output, logic and wire in
+# function, and missed setup by 148.7 ps on the routed top of 7ac4c8e. On the clock net of the
+# latest phase gate it launches at that gate's own edge, and u_gate0 then leaves it about 330 ps.
+# The scan_phase register stays with the registers: moved too, as in flow 1136bc6, it came 110 ps
+# ahead of their mean arrival in capture, and the scan_phase output missed hold by 9.3 ps at FF in
+# flat timing.
 set test_clock tclk
 set phase_gates {u_testclk.u_gate*.u_icg}
-set test_clock_registers {u_testclk.phase_count* u_testclk.scan_phase_q*}
+set test_clock_registers {u_testclk.phase_count*}
 
 # Pins. The south edge takes a pin every 0.192 um (four M5 tracks, three M7 tracks), centred,
 # alternating between M5 and M7, so each layer holds a pin every 0.384 um. The north edge takes a
