@@ -123,9 +123,10 @@ that the run exists or is scheduled but has not yet been seen to pass on the des
        is 0, and its SE is tied low.
      - Bench run ``shift``: each phase pulses once in four ``tclk`` cycles, in order. A chain flush on
        the final netlist in the project's shift simulation.
-     - partly passed: bench run ``shift`` passes on commit c01312d. The shift simulation flushes all
+     - passed: bench run ``shift`` passes on commit c01312d. The shift simulation flushes all
        four chains of the routed bank's netlist on the staggered phases (``make shiftsim-l2_bank``,
-       flow 6b42b92). The top has no routed netlist, so the top's flush has not run.
+       flow 6b42b92), and all 32 chains of the routed top with its eight banks, with captures
+       (``make shiftsim-solleret_l2``, flow 1136bc6).
    * - DR-11
      - Two-entry queues at every hop give about 11,300 flops and 20,800 cells in the top before
        layout, against an estimate of 18,000 cells.

@@ -91,11 +91,16 @@ proc repair_design_every_net {} {
 # On a routed top, repair_design on every net buffers each net into or over a partition for
 # sharper edges as well: on the top of 87fabe9 it put 1,607 buffers into 1,602 nets, the router
 # then left 2,939 violations, and setup fell from -149 ps to -260 ps. The other nets are held
-# untouched meanwhile.
-proc repair_limit_violators {} {
+# untouched meanwhile. With a margin in percent, the nets within it of the kit's slew limit count
+# as breaking it, and repair aims under it by as much; the session keeps that tighter limit.
+proc repair_limit_violators {{margin_pct 0}} {
+  global kit_max_transition_ps
   set test_mode [get_ports -quiet test_mode]
   if {[llength $test_mode] > 0} {
     unset_case_analysis $test_mode
+  }
+  if {$margin_pct > 0} {
+    set_max_transition [expr {$kit_max_transition_ps * (1 - $margin_pct / 100.0)}] [current_design]
   }
   with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
   set violating_nets {}
@@ -118,6 +123,74 @@ proc repair_limit_violators {} {
     repair_design
     unset_dont_touch $held
   }
+  if {[llength $test_mode] > 0} {
+    set_case_analysis 0 $test_mode
+  }
+}
+
+# The pins that break a slew or load limit, with test_mode free, and the drivers of their nets
+proc limit_violator_drivers {} {
+  with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+  set drivers {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    foreach net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]] {
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  return [dict keys $drivers]
+}
+
+# The next stronger cell of the same kind and threshold, by the kit's names (BUFx4f, INVx3,
+# HB2xp67), or none
+proc stronger_cell {master} {
+  if {![regexp {^([A-Z0-9]+?)x(\d+)(p\d+)?(f?)(_ASAP7_75t_\w+)$} $master -> kind whole fraction fast tail]} {
+    return ""
+  }
+  set drive [expr {$whole + ($fraction eq "" ? 0 : "0.[string range $fraction 1 end]")}]
+  set best ""
+  foreach cell [get_lib_cells "*/${kind}x*$tail"] {
+    set name [get_name $cell]
+    if {![regexp "^${kind}x(\\d+)(p\\d+)?(f?)$tail\$" $name -> w f ff]} {
+      continue
+    }
+    set d [expr {$w + ($f eq "" ? 0 : "0.[string range $f 1 end]")}]
+    if {$d > $drive && ($best eq "" || $d < $best_drive)} {
+      set best $name
+      set best_drive $d
+    }
+  }
+  return $best
+}
+
+# Slew and load on routed wires mended by stronger drivers, three rounds at most, with test_mode
+# free. A driver with no stronger cell of its kind stays, and the stage's report names it.
+proc upsize_limit_drivers {} {
+  set test_mode [get_ports -quiet test_mode]
+  if {[llength $test_mode] > 0} {
+    unset_case_analysis $test_mode
+  }
+  set resized 0
+  for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    foreach name [limit_violator_drivers] {
+      set inst [get_cells $name]
+      set stronger [stronger_cell [get_name [get_lib_cells -of_objects $inst]]]
+      if {$stronger ne "" && ![catch {replace_cell $inst $stronger}]} {
+        incr changed
+      }
+    }
+    incr resized $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  set left [limit_violator_drivers]
+  puts "upsize_limit_drivers: $resized drivers made stronger; [llength $left] drivers still break a limit: [join $left]"
   if {[llength $test_mode] > 0} {
     set_case_analysis 0 $test_mode
   }

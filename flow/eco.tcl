@@ -26,6 +26,12 @@ puts "eco: setup [format %.1f $setup_wns] ps, hold [format %.1f $hold_wns] ps be
 remove_fillers
 global_route -start_incremental
 set cells_before [cell_states]
+# Slew and load that the routed wires broke, by stronger drivers alone, ahead of hold repair,
+# which then times the stronger cells. Buffers from repair would stand where the wires crowd: on
+# the top of bbdb198 repair of the 18 violating nets put 41 of them into the spine, and the router
+# left 410 violations there.
+upsize_limit_drivers
+set hold_wns [worst_slack -min]
 # Hold first, and only where it misses: padding ends that meet hold, as the earlier stages do with
 # their margin, put 605 buffers on six failing ends of the routed top. Then setup, by sizing and
 # threshold swaps alone, which change no net, so the router's work stays: with buffering, setup
@@ -44,11 +50,6 @@ if {[worst_slack -max] < $setup_goal} {
     set_opt_config -area_per_period $eco_area_per_period
   }
   repair_timing -setup -sequence {size vt_swap} -setup_margin $setup_goal
-}
-# Slew and load that the routed wires broke, and the nets behind test_mode, on those nets alone.
-# A level may leave them to the global route's repair (its settings say why).
-if {![info exists eco_limit_repair] || $eco_limit_repair} {
-  repair_limit_violators
 }
 buffer_left_ports
 legalize_changed $cells_before

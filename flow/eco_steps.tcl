@@ -68,6 +68,18 @@ proc unroute_changed {cells_before} {
   return $changed_cells
 }
 
+# The signal nets that a router report names as sources of its violations
+proc named_nets {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names [dict create]
+  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set names $name 1
+  }
+  return [dict keys $names]
+}
+
 proc violations_in {report} {
   if {![file exists $report]} {
     fail "the router wrote no report of its violations"
@@ -94,6 +106,21 @@ proc route_and_write {stage} {
     -output_drc $report_dir/${stage}_drc.rpt -verbose 1 {*}$route_options
   # As in the routed stage, a route that stops with violations goes on from its wires once more.
   if {[violations_in $report_dir/${stage}_drc.rpt] > 0} {
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+      -output_drc $report_dir/${stage}_drc.rpt -verbose 1 {*}$route_options
+  }
+  # Violations that are left lose the wires of every net that they name, which the router then
+  # routes afresh: on the routed top of bbdb198 one short between two nets in the spine stood
+  # through seven rounds.
+  if {[violations_in $report_dir/${stage}_drc.rpt] > 0} {
+    set named [named_nets $report_dir/${stage}_drc.rpt]
+    foreach name $named {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: the wires of [llength $named] nets named by router violations routed afresh"
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
       -output_drc $report_dir/${stage}_drc.rpt -verbose 1 {*}$route_options
   }

@@ -40,7 +40,7 @@ report_stage 8_route_global_first [list route_overflow $first_overflow]
 if {![info exists route_global_design_repair] || $route_global_design_repair} {
   repair_design
 } else {
-  repair_limit_violators
+  repair_limit_violators [expr {[info exists route_global_slew_margin_pct] ? $route_global_slew_margin_pct : 0}]
 }
 # A level may leave setup to later stages (its settings say why).
 if {![info exists route_global_setup_repair] || $route_global_setup_repair} {

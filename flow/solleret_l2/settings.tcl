@@ -80,6 +80,11 @@ set route_global_setup_repair 0
 # without it, 8,320 tracks and -167 ps (scratch runs on the tree stage of the commit that follows
 # runs/solleret_l2/timing_7d557a2.rst).
 set route_global_design_repair 0
+# That repair aims 15% under the kit's slew limit, so that the nets stay under it after detailed
+# routing: repaired at the limit itself, 22 nets of the routed top of bbdb198 ended over it, by
+# up to 68 ps. The limit is the kit Liberty's default_max_transition.
+set route_global_slew_margin_pct 15
+set kit_max_transition_ps 320
 # Nor hold, which the ECO stages repair on the extracted wires: hold repair on the global routes
 # took the top's hold buffers from 4.50% of cell area to 9.65%, and the final layout to 10.14%,
 # over the limit of 10%. Without it the final layout held 5.70% (scratch runs on the tree stage
