@@ -31,10 +31,18 @@ if {[info exists eco_test_hold_inputs]} {
   set left_out {}
   foreach port [all_inputs] {
     set name [get_full_name $port]
-    if {[lsearch -glob $eco_test_hold_inputs $name] < 0} {
+    set named 0
+    foreach pattern $eco_test_hold_inputs {
+      if {[string match $pattern $name]} {
+        set named 1
+      }
+    }
+    if {!$named} {
       lappend left_out $port
     }
   }
+  puts "eco: hold from [expr {[llength [all_inputs]] - [llength $left_out]}] inputs repaired, [llength $left_out] left out"
+
   if {[llength $left_out] > 0} {
     set_false_path -hold -from $left_out
   }
