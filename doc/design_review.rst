@@ -148,10 +148,10 @@ that the run exists or is scheduled but has not yet been seen to pass on the des
        with sources under each pad. M7 lands on every partition M6 strap at 12 um pitch or less, and
        the partition's IR run takes its sources at those landings.
      - Sign-off IR at each level in function and shift, and the project's summed-IR script.
-     - open: the bank's functional drop is 1.34% at its M7 landings (sign-off of 6b42b92), within
+     - open: the bank's functional drop is 1.39% at its M7 landings (sign-off of 7ac4c8e), within
        the locked 2.4% but over its planned share of 0.4%. On the routed top of flow d82753d the
-       shift drop is 0.55% for the top and 0.15% for the bank; the top's functional drop had not
-       reported, so the functional sum is not measured.
+       shift drop is 0.55% for the top and 0.15% for the bank; the top's functional drop has not
+       reported on any layout, so the functional sum is not measured.
    * - DR-13
      - Queue head to arbiter, grant and pop must close in 943 ps, about 350 um of wire each way at
        SS. With the queues over the ports and the arbiters by the far banks, the loop misses by 90 to
@@ -160,12 +160,12 @@ that the run exists or is scheduled but has not yet been seen to pass on the des
      - The crossbars and the port queues sit together over the port end of the die. The long haul to
        the banks is separate credited stages, with a spare stage if placement needs it.
      - Placed timing of the top at SS on the arbitration paths, with their wire lengths.
-     - passed in the flow's timing: on the routed top of flow d82753d (RTL e56f4f0) every path at
-       SS meets setup with 4.6 ps to spare after the ECO, the arbitration loops included, and flat
-       timing across both levels reads -2.3 ps on one input path and meets every loop. The routed top
-       of flow 7d557a2 had missed by 337 ps, where the inputs reached ingress entries 270 um from
-       their pins; the pin register of e56f4f0 gives that wire a cycle
-       (``runs/solleret_l2/timing_7d557a2.rst``, ``runs/solleret_l2/route_e56f4f0.rst``).
+     - passed in sign-off: the whole run on the routed top of flow f482228 (RTL e56f4f0) meets
+       setup on every path at SS with 12.6 ps to spare, the arbitration loops included, and flat
+       timing across both levels reads +6.6 ps. The routed top of flow 7d557a2 had missed by 337 ps,
+       where the inputs reached ingress entries 270 um from their pins; the pin register of e56f4f0
+       gives that wire a cycle (``runs/solleret_l2/timing_7d557a2.rst``,
+       ``runs/solleret_l2/closure_1136bc6.rst``).
    * - SR-1
      - After a capture, shifting resumes with the phase count wherever the capture left it, so the
        next burst starts on a later phase and the chains shift out of order.

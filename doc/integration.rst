@@ -149,6 +149,8 @@ to an earlier one, so no bit is skipped. ``scan_phase`` is high in the ``tclk`` 
 ``sclk0`` pulses. Every burst starts with ``sclk0``, so ``scan_phase`` is also high in the first
 ``tclk`` cycle after ``scan_en`` rises. A tester changes ``scan_in`` after the phase that samples
 chain i's first flop (``sclk`` (i div 8)) and samples ``scan_out`` after ``sclk0``. ``scan_phase`` reads 0 while ``test_mode`` is 0.
+In functional mode ``scan_in`` reaches only SI pins that ``scan_en`` at 0 leaves unselected: the
+block's constraints time its hold there and no setup, and its value does not matter.
 
 To capture, the tester holds ``scan_en`` low for as many ``tclk`` cycles as it wants capture pulses.
 Every flop then clocks on each ``tclk`` edge. The macros are idle while ``scan_en`` is high, so

@@ -13,3 +13,9 @@ eco_05d6012,solleret_l2,e56f4f0,final after the functional ECO; sign-off stopped
 final_d82753d,solleret_l2,e56f4f0,final after the test-mode and functional ECOs; flat timing func SS -2.3 and capture SS hold -10.3,4.6,0.0,0.2,8426,0 router,11969.9,runs/solleret_l2/route_e56f4f0.rst
 signoff_l2_bank_e56f4f0,l2_bank,e56f4f0,whole sign-off on the layout of 6b42b92 (build of 05d6012) with the bench of e56f4f0; OPEN on mutants (24 of 30),57.1,0.0,9.7,3,0 deck (45 of 225 windows),3811.7,runs/l2_bank/signoff_6b42b92.rst
 signoff_d82753d,solleret_l2,e56f4f0,whole sign-off on the routed top (partial at landing); 17 passed; drc slack electrical open or failed,-8.4,-22.8,-108.1,8426,6167 deck (512 of 2556 windows),11969.9,runs/solleret_l2/route_e56f4f0.rst
+signoff_l2_bank_7ac4c8e,l2_bank,e56f4f0,whole sign-off on the layout of flow 7ac4c8e (final DEF b5e39bd65a48993a) with the bench of 014338c; OPEN on mutants (25 of 30); shift run 9.57 mW and 0.16% drop,22.7,0.0,10.8,,0 deck (45 of 225 windows),3820.9,runs/solleret_l2/closure_1136bc6.rst
+final_7ac4c8e,solleret_l2,e56f4f0,final after both ECOs; repair on every net in the ECO; stopped there,-260.4,-7565.5,9.6,,2939 router,12078.6,runs/solleret_l2/closure_1136bc6.rst
+final_1136bc6,solleret_l2,e56f4f0,final after both ECOs; flat timing func SS -6.2 and capture FF hold -9.3; whole sign-off stopped after lvs,10.0,0.0,4.5,8156,0 router,12004.5,runs/solleret_l2/closure_1136bc6.rst
+final_f482228,solleret_l2,e56f4f0,final after both ECOs; flat timing func SS +6.6 and func FF hold -0.4 and capture FF hold -3.5; 32 of 32 chains flushed,25.1,0.0,0.2,7647,0 router,12012.4,runs/solleret_l2/closure_1136bc6.rst
+signoff_f482228,solleret_l2,e56f4f0,whole sign-off on the routed top (partial at the time of writing); 15 passed; drc electrical slack open,12.6,0.0,-26.8,7647,26 deck (512 of 2556 windows),12012.4,runs/solleret_l2/closure_1136bc6.rst
+slack_e865d59,solleret_l2,e56f4f0,sign-off slack and electrical alone on the routed top; 53 of 54 slack items pass; func FF hold -4.0 on 8 endpoints; 5 slew pins,14.6,0.0,-4.0,7647,,,runs/solleret_l2/closure_1136bc6.rst

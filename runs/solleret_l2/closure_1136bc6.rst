@@ -1,5 +1,5 @@
-Top and bank on flow 1136bc6: the sign-off findings of d82753d, cause by cause
-================================================================================
+Top and bank on flows 1136bc6 to f482228: the sign-off findings of d82753d, cause by cause
+==========================================================================================
 
 This record holds the runs that answered the whole sign-off run of flow d82753d (DRC markers in
 the banks' grid and at the top's V1 cuts, shift hold of the scan inputs into the partitions,
@@ -121,7 +121,65 @@ Runs
 
 The test-mode ECO's hold buffers on the compute and link inputs cost function setup: before the
 functional ECO the worst end was -76.9 ps, and after it mem0_req_ready into a request-queue clock
-gate of u_link0 holds +10.0 ps through two hold buffers (143 ps).
+gate of u_link0 holds +10.0 ps through two hold buffers (143 ps). Flat timing of 1136bc6
+(``make flat-timing``) read that path at -6.2 ps at SS, and the scan_phase output at -9.3 ps of
+hold in capture at FF, since the scan_phase register had moved with the phase counter. The routed
+top of 1136bc6 also kept the test_mode net on one inverter: the tree stage's repair had met its
+limit on placement estimates, and the routed net read 1.18 ns at SS with test_mode free.
+
+Flow bbdb198 took only the APB and scan inputs into the test-mode ECO, left the scan_phase
+register with the registers, and repaired slew and load on the global routes on the violating
+nets alone (38 nets, among them the test_mode net). Two runs of it, side by side:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 12 20
+
+   * - Run
+     - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Router violations, cells changed
+   * - bbdb198 with slew and load repair in the ECO
+     - ECO, final
+     - +9.9
+     - 0.9
+     - 410, in the spine, where 41 buffers of the ECO's repair stood
+   * - bbdb198 without it
+     - ECO, final
+     - +22.0
+     - 0.6
+     - 0; 22 nets over the slew limit of 320 ps, by up to 68 ps (flow's timing, test_mode free)
+   * - global route's repair 15% under the limit, stronger drivers in the ECO after hold repair
+     - ECO, final
+     - +25.1
+     - -0.7
+     - 1 short in the spine, through seven rounds
+   * - f482228: stronger drivers ahead of hold repair, the short's nets routed afresh
+     - global route
+     - -103.0 / -916
+     - -33.3
+     - overflow 7,525 then 7,647 tracks; 117 nets repaired for slew and load
+   * - the same
+     - route
+     - +29.4
+     - -20.7
+     - 0
+   * - the same
+     - test-mode ECO
+     - 
+     - 0.1 (shift, derated clock)
+     - 0; 209 ends, 228 hold buffers
+   * - the same
+     - ECO, final
+     - +25.1
+     - 0.2
+     - 0; 53 cells; 6 drivers made stronger; three partition outputs stay over the slew limit
+       (u_bank1, u_bank2, u_bank5 on mem_req_data, up to 336 ps)
+
+The final layout of f482228: 79,053 logic cells, 12,012.4 um2, hold buffers 4.84% of cell area,
+SLVT 5.62% of cells (flow's figures), latency 717.0 ps at SS with 85.2 ps of skew among the core
+clock's registers.
 
 Bank
 ----
@@ -142,3 +200,57 @@ rebuilds unchanged from 1136bc6. Its whole sign-off run on that layout is OPEN o
    SIGNOFF OPEN l2_bank (not signed off): 26 passed; open: mutants
 
 Its shift run (``--only power,ir``): 9.57 mW. Functional IR drop 1.39%.
+
+Sign-off of the top
+-------------------
+
+The whole run on the layout of f482228 (``signoff run signoff/solleret_l2.toml -j 12``, started
+06:19), as far as it had reported when this record was written; it was still in its timing audits.
+Verdict lines and the first words of each failure:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, bench, equiv, coverage, rtl, gatesim, mutants, crossings
+   OPEN  drc          3 of 4 items passed, 2858 s
+           fail rule/V1.S.3: 26 of 'Min. corner-to-corner spacing between two V1 instances—both
+           without a 5 nm M2 end-cap : 30nm' at (122.24, 36.43), (14.24, 164.45), (25.04, 80.17) ...
+           note: the deck ran on 512 of the die's 2556 windows; --seed draws others
+   PASS  lvs          7 of 7 items passed, 3816 s
+   PASS  power        4 of 4 items passed, 4069 s
+   OPEN  electrical   16 of 19 items passed, 4761 s
+           fail slew/func/SS: 5 pins over; worst load_slew27740/A 0.3484 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 4763 s
+   OPEN  slack        47 of 54 items passed, 4766 s
+           fail hold/func/FF: -0.004509 ns, u_bank6/mem_req_addr[14] to
+           u_link6.req_haul_payload[91]$_DFF_P_/D; 9 of 35564 endpoints miss
+           fail hold/shift/SS: -0.026814 ns, scan_in[9] to u_bank2/scan_in[1]; 2 of 35626 endpoints miss
+           fail hold/capture/TT: -0.01555 ns, apb_pwdata[3] to u_apb.cmd_inject_banks_q[3]$_DFFE_PP_/D
+   PASS  corners      14 of 14 items passed, 4766 s
+
+Setup at SS in function is +12.6 ps, at its worst from mem4_req_ready into a request-queue clock
+gate of u_link4; every mode and corner meets setup. The V1.S.3 markers stand at the right-hand
+ends of the grid's V1 arrays under the M7 straps (one at x 25.035 um beside the array centred on
+24.900 um at y 80.190 um): the deck counts a cut edge as capped only where M2 reaches more than 5 nm past it, since it
+opens the M2 rim by 2.5 nm a side, and the flow's end-caps are exactly 5 nm.
+
+The shift and capture hold misses came from a fault in the test-mode ECO: ``lsearch -glob`` took
+each port's name as the pattern, so none of the patterns ``apb_*`` and ``scan_in*`` matched and the
+ECO repaired hold from no input (the flow read scan_in[9] into u_bank2 at -92.9 ps). Flow e865d59
+matches the patterns properly; its test-mode ECO repaired hold from 80 inputs and took 272 cells
+(-219.2 ps before, derated clock). Its layout otherwise equals that of f482228: the functional ECO
+gave the same figures (setup +25.1 ps, hold +0.6 ps at FF in the flow, 0 router violations).
+A run of slack and electrical alone on it (``--only slack,electrical --out build/signoff/top_fix``):
+
+.. code-block:: text
+
+   OPEN  electrical   16 of 19 items passed, 2756 s
+           fail slew/func/SS: 5 pins over; worst load_slew27740/A 0.3483 ns (at most 0.32)
+   OPEN  slack        53 of 54 items passed, 2757 s
+           fail hold/func/FF: -0.004042 ns, u_bank6/mem_req_addr[14] to
+           u_link6.req_haul_payload[91]$_DFF_P_/D; 8 of 35564 endpoints miss, by 0.01277 ns in all
+   figures: period_ns=0.943 setup_slack_ns=0.014578 hold_slack_ns=-0.004042
+
+On the build of e865d59, ``make checks`` passes every layout check (SLVT 5.61%, hold buffers
+5.00%), ``make shiftsim-solleret_l2`` flushes 32 of 32 chains, and ``make flat-timing`` reads
+setup +7.1 ps at SS in function and hold +4.4 ps at FF in capture, +5.1 ps in shift, and -0.0 ps
+at FF in function (u_bank6 into u_link6).
