@@ -149,8 +149,8 @@ that the run exists or is scheduled but has not yet been seen to pass on the des
        the partition's IR run takes its sources at those landings.
      - Sign-off IR at each level in function and shift, and the project's summed-IR script.
      - open: the bank's functional drop is 1.39% at its M7 landings (sign-off of 7ac4c8e), within
-       the locked 2.4% but over its planned share of 0.4%. On the routed top of flow d82753d the
-       shift drop is 0.55% for the top and 0.15% for the bank; the top's functional drop has not
+       the locked 2.4% but over its planned share of 0.4%. On the routed top of flow f482228 the
+       shift drop is 0.89% for the top and 0.16% for the bank; the top's functional drop has not
        reported on any layout, so the functional sum is not measured.
    * - DR-13
      - Queue head to arbiter, grant and pop must close in 943 ps, about 350 um of wire each way at

@@ -19,3 +19,4 @@ final_1136bc6,solleret_l2,e56f4f0,final after both ECOs; flat timing func SS -6.
 final_f482228,solleret_l2,e56f4f0,final after both ECOs; flat timing func SS +6.6 and func FF hold -0.4 and capture FF hold -3.5; 32 of 32 chains flushed,25.1,0.0,0.2,7647,0 router,12012.4,runs/solleret_l2/closure_1136bc6.rst
 signoff_f482228,solleret_l2,e56f4f0,whole sign-off on the routed top (partial at the time of writing); 15 passed; drc electrical slack open,12.6,0.0,-26.8,7647,26 deck (512 of 2556 windows),12012.4,runs/solleret_l2/closure_1136bc6.rst
 slack_e865d59,solleret_l2,e56f4f0,sign-off slack and electrical alone on the routed top; 53 of 54 slack items pass; func FF hold -4.0 on 8 endpoints; 5 slew pins,14.6,0.0,-4.0,7647,,,runs/solleret_l2/closure_1136bc6.rst
+shift_ir_f482228,solleret_l2,e56f4f0,sign-off power and ir on the shift workload; 16.0 mW and 0.89% drop,,,,,,,runs/solleret_l2/closure_1136bc6.rst

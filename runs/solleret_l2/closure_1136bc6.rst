@@ -254,3 +254,6 @@ On the build of e865d59, ``make checks`` passes every layout check (SLVT 5.61%, 
 5.00%), ``make shiftsim-solleret_l2`` flushes 32 of 32 chains, and ``make flat-timing`` reads
 setup +7.1 ps at SS in function and hold +4.4 ps at FF in capture, +5.1 ps in shift, and -0.0 ps
 at FF in function (u_bank6 into u_link6).
+
+The top's shift run on the layout of f482228 (``signoff run signoff/solleret_l2_shift.toml --only
+power,ir --out build/signoff/top_shift``): power 16.0 mW, IR drop 0.89%, both items pass.
