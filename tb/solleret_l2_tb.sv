@@ -369,6 +369,10 @@ module solleret_l2_tb;
   always @(negedge clk)
     cycle++;
 
+  // The macro models check that no macro is accessed in shift, from the scan_en that they are given here.
+  always @(scan_en)
+    l2_macro_shift_pkg::scan_en = scan_en === 1'b1;
+
   // Run end
   function automatic void finish_run();
     if (finished)
@@ -2271,8 +2275,23 @@ module solleret_l2_tb;
     store_since_reset = 0;
     model.start_core_reset();
     model.apb_reset();
+    repeat (8)
+      @(negedge tclk);
+
+    // A shift burst with both resets held. In reset every bank's tag walk writes its tag macros at
+    // each clock edge, so the macro models see an access in shift unless the bank holds them idle.
+    for (int c = 0; c < 16; c++) begin
+      @(negedge tclk);
+      scan_en = 1;
+      scan_in = $urandom;
+    end
+    @(negedge tclk);
+    scan_en = 0;
     repeat (4)
       @(negedge tclk);
+    check(l2_macro_shift_pkg::shift_accesses == 0,
+          $sformatf("%0d macro accesses while scan_en was 1, where the macros must be idle",
+                    l2_macro_shift_pkg::shift_accesses));
     test_mode = 0;
     repeat (4)
       @(negedge tclk);
