@@ -196,6 +196,72 @@ proc upsize_limit_drivers {} {
   }
 }
 
+# A buffer at the pin of each partition output whose net still breaks a slew or load limit. The
+# partition's own driver can't be made stronger from this level, and the wire to the first load
+# breaks the limit: on the top of e865d59, five nets from the outputs of u_bank1 and u_bank5 read
+# 0.322 to 0.348 ns of slew at SS in sign-off, against 0.32. The buffer stands beside the pin, where
+# legalization puts it on the nearest free site.
+proc buffer_partition_outputs {buffer_cell} {
+  set test_mode [get_ports -quiet test_mode]
+  if {[llength $test_mode] > 0} {
+    unset_case_analysis $test_mode
+  }
+  with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+  set nets [dict create]
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      foreach net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]] {
+        dict set nets [get_full_name $net] 1
+      }
+    }
+  }
+  set block [ord::get_db_block]
+  set buffered {}
+  foreach net_name [dict keys $nets] {
+    set db_net [$block findNet $net_name]
+    foreach iterm [$db_net getITerms] {
+      if {![$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        fail "partition pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape"
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      set name pout_[regsub -all {[^A-Za-z0-9]+} $net_name _]
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets $net_name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $name -net_name $name
+      lappend buffered $net_name
+    }
+  }
+  puts "buffer_partition_outputs: [llength $buffered] partition outputs buffered: [join $buffered]"
+  if {[llength $test_mode] > 0} {
+    set_case_analysis 0 $test_mode
+  }
+}
+
+# A hold margin on the paths that a partition launches, for hold repair alone. Sign-off
+# reads those paths flat, through the partition's netlist and wires, and there they hold less than
+# through the partition's timing view: on the top of e865d59, the paths from u_bank1 and u_bank6
+# into the long-haul registers read +0.6 ps at FF in the flow and -4.0 ps in sign-off. A margin of
+# 0 takes it off again before the stage reports; a margin set later replaces it.
+proc partition_hold_margin {margin} {
+  set outputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -quiet -filter "direction == output" [$inst getName]/*] {
+        lappend outputs $pin
+      }
+    }
+  }
+  if {[llength $outputs] == 0} {
+    return
+  }
+  set_path_margin -hold -through $outputs $margin
+  puts "partition_hold_margin: $margin ps on hold paths through [llength $outputs] partition outputs"
+}
+
 # A buffer at each port that has none after repair. buffer_ports passes by the ports that case
 # analysis holds constant, such as the top's scan_phase, which a gate behind test_mode drives; and
 # repair may take a port's buffer out, as the tree stage's repair did at the top's mem2_req_ready.
@@ -234,6 +300,8 @@ proc buffer_left_ports {} {
   puts "buffer_left_ports: [llength $added] ports buffered: [join $added]"
 }
 set port_buffer_cell BUFx2_ASAP7_75t_R
+# The partition outputs' buffers drive the long wire that the partition's own driver could not.
+set port_buffer_cell_strong BUFx4f_ASAP7_75t_R
 
 # Latency of the clock's rising edge at a pin at one corner, midway between early and late
 proc clock_arrival {pin corner} {

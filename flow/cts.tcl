@@ -256,7 +256,16 @@ repair_timing -setup
 if {[info exists hold_delay_cells]} {
   unset_dont_use $hold_delay_cells
 }
+# Paths that a partition launches get a further margin, which comes off again after the repair
+# (the level's settings say why). Their hold cells then stand before routing: added by the ECO on
+# the routed top, 24 of them went into the spine, and the router left 243 violations there.
+if {[info exists partition_hold_margin_ps]} {
+  partition_hold_margin $partition_hold_margin_ps
+}
 repair_timing -hold -hold_margin [expr {[info exists hold_margin_ps] ? $hold_margin_ps : 10}]
+if {[info exists partition_hold_margin_ps]} {
+  partition_hold_margin 0
+}
 buffer_left_ports
 detailed_placement
 check_placement -verbose

@@ -14,6 +14,12 @@ foreach corner $corners {
 
 # A margin on setup leaves room for sign-off's own extraction (the level's settings give it).
 set setup_goal [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
+# Hold on the paths that a partition launches is repaired to a margin that the level's settings
+# give (they say why); the margin comes off before the stage reports.
+set partition_margin [expr {[info exists partition_hold_margin_ps] ? $partition_hold_margin_ps : 0}]
+if {$partition_margin > 0} {
+  partition_hold_margin $partition_margin
+}
 set setup_wns [worst_slack -max]
 set hold_wns  [worst_slack -min]
 if {![info exists eco_repair] || !$eco_repair || ($setup_wns >= $setup_goal && $hold_wns >= 0)} {
@@ -31,6 +37,7 @@ set cells_before [cell_states]
 # the top of bbdb198 repair of the 18 violating nets put 41 of them into the spine, and the router
 # left 410 violations there.
 upsize_limit_drivers
+buffer_partition_outputs $port_buffer_cell_strong
 set hold_wns [worst_slack -min]
 # Hold first, and only where it misses: padding ends that meet hold, as the earlier stages do with
 # their margin, put 605 buffers on six failing ends of the routed top. Then setup, by sizing and
@@ -50,6 +57,9 @@ if {[worst_slack -max] < $setup_goal} {
     set_opt_config -area_per_period $eco_area_per_period
   }
   repair_timing -setup -sequence {size vt_swap} -setup_margin $setup_goal
+}
+if {$partition_margin > 0} {
+  partition_hold_margin 0
 }
 buffer_left_ports
 legalize_changed $cells_before

@@ -92,13 +92,15 @@ proc legal_landings {} {
   puts "pdn: $fixed vias with even-multiple M4 landings cut to the minimum height"
 }
 
-# A level whose grid drops V1 arrays onto M1 rails alone ends their M2 landings a little past the
-# last cut (its settings say how far, and why).
+# A level whose grid drops V1 arrays onto M1 rails alone gives the end cuts of each array an M2
+# end-cap of at least the length that its settings give (they say why). Each array loses end
+# cuts, one pitch at a time, and its enclosures grow by half a pitch a side, so that its M1 and M2
+# landings keep their extent and the router meets the same shapes as before.
 proc v1_end_caps {end_cap} {
   set m1 [[ord::get_db_tech] findLayer M1]
   set m2 [[ord::get_db_tech] findLayer M2]
   set end_cap_dbu [microns $end_cap]
-  set widened 0
+  set trimmed 0
   foreach via [[ord::get_db_block] getVias] {
     if {![$via hasParams]} {
       continue
@@ -107,13 +109,28 @@ proc v1_end_caps {end_cap} {
     if {[$params getBottomLayer] ne $m1 || [$params getTopLayer] ne $m2} {
       continue
     }
-    if {[$params getXTopEnclosure] < $end_cap_dbu} {
-      $params setXTopEnclosure $end_cap_dbu
+    set half_pitch [expr {([$params getXCutSize] + [$params getXCutSpacing]) / 2}]
+    set cuts [$params getNumCutCols]
+    set top_enclosure [$params getXTopEnclosure]
+    set bottom_enclosure [$params getXBottomEnclosure]
+    while {$top_enclosure < $end_cap_dbu && $cuts > 1} {
+      incr cuts -1
+      incr top_enclosure $half_pitch
+      incr bottom_enclosure $half_pitch
+    }
+    if {$top_enclosure < $end_cap_dbu} {
+      fail "V1 array [$via getName] keeps a single cut, with an M2 end-cap of $top_enclosure dbu"
+    }
+    if {$cuts != [$params getNumCutCols]} {
+      puts "pdn: V1 array [$via getName] cut from [$params getNumCutCols] to $cuts cuts, M2 end-cap [expr {double($top_enclosure) / [[ord::get_db_block] getDbUnitsPerMicron]}] um"
+      $params setNumCutCols $cuts
+      $params setXTopEnclosure $top_enclosure
+      $params setXBottomEnclosure $bottom_enclosure
       $via setViaParams $params
-      incr widened
+      incr trimmed
     }
   }
-  puts "pdn: $widened V1 vias given M2 end-caps of $end_cap um"
+  puts "pdn: $trimmed V1 arrays given M2 end-caps of at least $end_cap um"
 }
 
 pdngen

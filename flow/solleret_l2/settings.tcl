@@ -102,6 +102,12 @@ set eco_setup_margin 20
 # of d82753d it stopped 15 ps short of the margin with 66,398 um2 free (RSZ-9933). Area counts
 # for little here, so it is priced at 20%.
 set eco_area_per_period 20
+# Hold on the paths that the partitions launch is repaired to 8 ps more, at the tree stage, and to
+# 8 ps in the ECO. Sign-off reads them flat, through the partition's netlist and wires, and they
+# hold less there than through its timing view: on flow e865d59 the paths from u_bank1 and u_bank6
+# into the long-haul registers read +0.6 ps at FF in the flow and -4.0 ps in sign-off (on flow
+# f482228, +0.2 and -4.5).
+set partition_hold_margin_ps 8
 # Hold in the test modes gets an ECO of its own ahead of that one (flow/eco_test.tcl says why).
 set eco_test_hold 1
 # Of the top's inputs it repairs the paths from the APB and scan inputs. Their hold in shift counts
@@ -196,13 +202,19 @@ set m7_offset       2.7
 # Rails along the rows of the channels and strips, tied up to the M7 straps
 set pdn_rail_layer  M1
 set pdn_rail_width  0.018
-# The grid's V1 cuts under each M7 strap end their M2 landing 5 nm past the last cut, so that the
-# router's V1 cuts beside them keep to the kit's corner spacing (V1.S.3), which binds only cuts
-# that both lack such an end-cap. The whole sign-off run of flow d82753d found 19 V1.S.3 markers
-# in 512 windows, every one at the end of such a via. M2 rails over the M1 rails, as in the
-# partition, cure it too, but took M2 from the router: on flow 7ac4c8e the routed top kept 390
-# violations, on M4 in the spine beside the M7 straps' via stacks.
-set pdn_v1_end_cap 0.005
+# The grid's V1 arrays under each M7 strap end their M2 landing at least 6 nm past the last cut,
+# so that the router's V1 cuts beside them keep to the kit's corner spacing (V1.S.3), which binds
+# only cuts that both lack such an end-cap. The deck counts a cut edge as capped only where M2
+# reaches more than 5 nm past it, since it shrinks M2 by 2.5 nm a side first. The whole sign-off
+# run of flow d82753d, with the 2 nm that pdngen draws, found 19 V1.S.3 markers in 512 windows,
+# every one at the end of such an array; that of flow f482228, with M2 landings drawn 5 nm past the
+# end cuts, found 26. Landings drawn longer take tracks from the router beside the via stacks: with 7 nm the
+# routed top kept 209 violations, corner spacing on M4 against the grid's landings among them; with
+# 6 nm the route was clean, but the test-mode ECO's router left 79 violations. So each array drops
+# its end cuts instead, and its landings keep the extent that pdngen draws. M2 rails over the M1
+# rails, as in the partition, cure it too, but took M2 from the router: on flow 7ac4c8e the routed
+# top kept 390 violations, on M4 in the spine beside the M7 straps' via stacks.
+set pdn_v1_end_cap 0.006
 
 # Wire values that the kit's RC file leaves out, from its extraction rules, in kohm per um
 set m8_resistance   8.4e-3
