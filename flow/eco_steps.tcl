@@ -80,63 +80,15 @@ proc named_nets {report} {
   return [dict keys $names]
 }
 
-# The boxes of a router report's violations, in microns
-proc violation_boxes {report} {
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set boxes {}
-  foreach {all x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-    lappend boxes [list $x1 $y1 $x2 $y2]
-  }
-  if {[llength $boxes] != [regexp -all -line {^violation type:} $text]} {
-    fail "[llength $boxes] boxes for [regexp -all -line {^violation type:} $text] violations in $report"
-  }
-  return $boxes
-}
-
-# The signal nets of the standard cells within reach (um) of any of the boxes
-proc nets_near {boxes reach} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set grown {}
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
-    lappend grown [list [expr {round(($x1 - $reach) * $dbu)}] [expr {round(($y1 - $reach) * $dbu)}] \
-      [expr {round(($x2 + $reach) * $dbu)}] [expr {round(($y2 + $reach) * $dbu)}]]
-  }
-  # The box around them all passes over most cells at one test.
-  set all_x1 [tcl::mathfunc::min {*}[lmap box $grown {lindex $box 0}]]
-  set all_y1 [tcl::mathfunc::min {*}[lmap box $grown {lindex $box 1}]]
-  set all_x2 [tcl::mathfunc::max {*}[lmap box $grown {lindex $box 2}]]
-  set all_y2 [tcl::mathfunc::max {*}[lmap box $grown {lindex $box 3}]]
-  set names [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set cell_box [$inst getBBox]
-    set cx1 [$cell_box xMin]
-    set cy1 [$cell_box yMin]
-    set cx2 [$cell_box xMax]
-    set cy2 [$cell_box yMax]
-    if {$cx1 > $all_x2 || $cx2 < $all_x1 || $cy1 > $all_y2 || $cy2 < $all_y1} {
-      continue
-    }
-    foreach box $grown {
-      lassign $box x1 y1 x2 y2
-      if {$cx1 <= $x2 && $cx2 >= $x1 && $cy1 <= $y2 && $cy2 >= $y1} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set names [$net getName] 1
-          }
-        }
-        break
-      }
+# Takes the wires off the signal and clock nets among those given; their guides stay. The grid's
+# special nets keep theirs.
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} &&
+        [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  return [dict keys $names]
 }
 
 proc violations_in {report} {
@@ -170,27 +122,27 @@ proc route_and_write {stage} {
   }
   # Violations that are left lose the wires of every net that they name, which the router then
   # routes afresh: on the routed top of bbdb198 one short between two nets in the spine stood
-  # through seven rounds. From the second round on, the nets of the cells around each violation
-  # lose theirs too, so that the router has room to move: on the top of this flow the ECO's hold
-  # cells at the long-haul registers left 243 violations in the spine, and one round 32.
-  for {set round 0} {$round < 4} {incr round} {
-    if {[violations_in $report_dir/${stage}_drc.rpt] == 0} {
-      break
-    }
+  # through seven rounds.
+  if {[violations_in $report_dir/${stage}_drc.rpt] > 0} {
     set named [named_nets $report_dir/${stage}_drc.rpt]
-    if {$round > 0} {
-      set named [lsort -unique [concat $named \
-        [nets_near [violation_boxes $report_dir/${stage}_drc.rpt] [expr {2.0 * $round}]]]]
-    }
-    foreach name $named {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: round [expr {$round + 1}]: the wires of [llength $named] nets near router violations routed afresh"
+    destroy_wires [lmap name $named {[ord::get_db_block] findNet $name}]
+    puts "eco: the wires of [llength $named] nets named by router violations routed afresh"
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
       -output_drc $report_dir/${stage}_drc.rpt -verbose 1 {*}$route_options
+  }
+  # Where violations still stand, every wire goes and the router routes the level again from its
+  # guides, as the routed stage did from nothing. On the top of 4415245 the ECO's buffers at the
+  # partition pins in the spine left 41 violations after that round, and four more rounds, each
+  # rerouting the nets of the cells around the violations (up to 2,505 nets), left 44.
+  if {[violations_in $report_dir/${stage}_drc.rpt] > 0} {
+    destroy_wires [[ord::get_db_block] getNets]
+    puts "eco: every signal and clock wire routed afresh from its guides"
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+      -output_drc $report_dir/${stage}_drc.rpt -verbose 1 {*}$route_options
+    if {[violations_in $report_dir/${stage}_drc.rpt] > 0} {
+      detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $report_dir/${stage}_drc.rpt -verbose 1 {*}$route_options
+    }
   }
   set router_violations [violations_in $report_dir/${stage}_drc.rpt]
 
