@@ -59,6 +59,21 @@ check_placement -verbose
 set overflow [route_all_nets $report_dir/congestion.rpt]
 
 estimate_parasitics -global_routing
+# Nets that this route leaves over a slew or load limit get the ECO's own steps here, ahead of the
+# detailed route: stronger drivers, then a buffer at each partition output, which repair does not
+# buffer; the routes follow for the nets that changed. On the top of fd2699b 45 nets were over
+# after this route, 30 of them from partition outputs; the ECO mended them on the routed top, in
+# the spine, and its router left 41 violations there. A level without partitions keeps its own
+# repair alone.
+if {$env(SYNTH_PARTITIONS) ne ""} {
+  global_route -start_incremental
+  upsize_limit_drivers
+  buffer_partition_outputs $port_buffer_cell_strong
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 report_stage 8_route_global [list route_overflow_first $first_overflow route_overflow $overflow]
 report_paths 8_route_global
 check_supplies
