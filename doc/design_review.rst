@@ -84,7 +84,9 @@ that the run exists or is scheduled but has not yet been seen to pass on the des
        until done.
      - Gate simulation from random and all-ones starts in sign-off, and bench run ``resets``, which
        checks that no link write leaves before the first store.
-     - open: bench run ``resets`` passes on commit c01312d. Sign-off gate simulation has not run.
+     - passed: bench run ``resets`` passes on commit c01312d. Sign-off's gate simulation of the
+       bank's synthesized netlist passes every bench run, ``resets`` among them, from three random
+       starts and from all ones (whole run of flow 4415245, ``runs/l2_bank/signoff_4415245.rst``).
    * - DR-07
      - Injection on an ADD gives a wrong sum. The write is suppressed, but an OR to the same word a
        cycle later takes the wrong sum, writes it and answers without error.
