@@ -20,3 +20,7 @@ final_f482228,solleret_l2,e56f4f0,final after both ECOs; flat timing func SS +6.
 signoff_f482228,solleret_l2,e56f4f0,whole sign-off on the routed top (partial at the time of writing); 15 passed; drc electrical slack open,12.6,0.0,-26.8,7647,26 deck (512 of 2556 windows),12012.4,runs/solleret_l2/closure_1136bc6.rst
 slack_e865d59,solleret_l2,e56f4f0,sign-off slack and electrical alone on the routed top; 53 of 54 slack items pass; func FF hold -4.0 on 8 endpoints; 5 slew pins,14.6,0.0,-4.0,7647,,,runs/solleret_l2/closure_1136bc6.rst
 shift_ir_f482228,solleret_l2,e56f4f0,sign-off power and ir on the shift workload; 16.0 mW and 0.89% drop,,,,,,,runs/solleret_l2/closure_1136bc6.rst
+signoff_4415245,l2_bank,e56f4f0,whole sign-off PASS (27 passed; mutants 26 of 30),22.7,0.0,10.8,216,0 router; deck passed (45 of 225 windows),3820.9,runs/l2_bank/signoff_4415245.rst
+final_4415245,solleret_l2,e56f4f0,final after both ECOs; ECO route in up to four rounds,21.8,0.0,0.9,4894,44 router,,runs/solleret_l2/closure_7ef6583.rst
+final_fd2699b,solleret_l2,e56f4f0,final after both ECOs; ECO route whole on the old guides; 7 slew pins,8.6,0.0,0.1,4894,18 router,12048.8,runs/solleret_l2/closure_7ef6583.rst
+final_7ef6583,solleret_l2,e56f4f0,final after both ECOs; limit repair on the second global route; no pin over a limit,18.1,0.0,1.1,4894,0 router,12056.6,runs/solleret_l2/closure_7ef6583.rst
