@@ -262,6 +262,17 @@ proc partition_hold_margin {margin} {
   puts "partition_hold_margin: $margin ps on hold paths through [llength $outputs] partition outputs"
 }
 
+# A hold margin on the paths from the input ports that match the patterns, for hold repair alone
+# (the level's settings say why). A margin of 0 takes it off again.
+proc port_hold_margin {patterns margin} {
+  set ports [get_ports -quiet $patterns -filter "direction == input"]
+  if {[llength $ports] == 0} {
+    fail "no input port matches $patterns"
+  }
+  set_path_margin -hold -from $ports $margin
+  puts "port_hold_margin: $margin ps on hold paths from [llength $ports] input ports"
+}
+
 # A buffer at each port that has none after repair. buffer_ports passes by the ports that case
 # analysis holds constant, such as the top's scan_phase, which a gate behind test_mode drives; and
 # repair may take a port's buffer out, as the tree stage's repair did at the top's mem2_req_ready.

@@ -14,15 +14,20 @@ foreach corner $corners {
 
 # A margin on setup leaves room for sign-off's own extraction (the level's settings give it).
 set setup_goal [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
-# Hold on the paths that a partition launches is repaired to a margin that the level's settings
-# give (they say why); the margin comes off before the stage reports.
-set partition_margin [expr {[info exists partition_hold_margin_ps] ? $partition_hold_margin_ps : 0}]
+# Hold is repaired to a margin that the level's settings give (they say why). The paths that a
+# partition launches are repaired to the partition margin in all, and the paths from some ports
+# to a margin more; both come off before the stage reports.
+set hold_goal [expr {[info exists eco_hold_margin_ps] ? $eco_hold_margin_ps : 0}]
+set partition_margin [expr {[info exists partition_hold_margin_ps] ? $partition_hold_margin_ps - $hold_goal : 0}]
 if {$partition_margin > 0} {
   partition_hold_margin $partition_margin
 }
+if {[info exists eco_port_hold_margin_ps]} {
+  port_hold_margin $eco_port_hold_ports $eco_port_hold_margin_ps
+}
 set setup_wns [worst_slack -max]
 set hold_wns  [worst_slack -min]
-if {![info exists eco_repair] || !$eco_repair || ($setup_wns >= $setup_goal && $hold_wns >= 0)} {
+if {![info exists eco_repair] || !$eco_repair || ($setup_wns >= $setup_goal && $hold_wns >= $hold_goal)} {
   puts "eco: none (setup [format %.1f $setup_wns] ps, hold [format %.1f $hold_wns] ps)"
   take_layout 10_eco_test final
   exit
@@ -44,11 +49,11 @@ set hold_wns [worst_slack -min]
 # threshold swaps alone, which change no net, so the router's work stays: with buffering, setup
 # repair put 1,239 buffers on 16 ends, and the router then left 433 violations (scratch ECOs on
 # the routed top of 80e12e9).
-if {$hold_wns < 0} {
+if {$hold_wns < $hold_goal} {
   if {[info exists hold_delay_cells]} {
     unset_dont_use $hold_delay_cells
   }
-  repair_timing -hold -hold_missed_only -skip_cell_moves
+  repair_timing -hold -hold_missed_only -skip_cell_moves -hold_margin $hold_goal
 }
 if {[worst_slack -max] < $setup_goal} {
   # A level's settings may price area lower than the default, so that sizing goes on to the
@@ -60,6 +65,9 @@ if {[worst_slack -max] < $setup_goal} {
 }
 if {$partition_margin > 0} {
   partition_hold_margin 0
+}
+if {[info exists eco_port_hold_margin_ps]} {
+  port_hold_margin $eco_port_hold_ports 0
 }
 buffer_left_ports
 legalize_changed $cells_before

@@ -108,6 +108,16 @@ set eco_area_per_period 20
 # into the long-haul registers read +0.6 ps at FF in the flow and -4.0 ps in sign-off (on flow
 # f482228, +0.2 and -4.5).
 set partition_hold_margin_ps 8
+# The ECO repairs hold to 4 ps wherever it misses that: sign-off read 1.6 ps less than the flow on
+# the top of 7ef6583, where u_release.rel_ack_haul[46] into u_release.rel_ack[46] held +1.1 ps
+# at FF in the flow and -0.5 ps in sign-off. Twelve ends held under 4 ps in the flow.
+set eco_hold_margin_ps 4
+# Paths from the compute and memory ports get 4 ps more in the ECO. It times function mode, and
+# capture clocks the port registers through the test clock's mux: on the top of 7ef6583
+# sign-off read cu3_req_addr[6] at +1.6 ps in function and -2.8 ps in capture at FF, and
+# cu0_req_data[22] at +2.4 ps in the flow and -2.2 ps in capture. 34 port paths held under 8 ps.
+set eco_port_hold_ports {cu* mem*}
+set eco_port_hold_margin_ps 4
 # Hold in the test modes gets an ECO of its own ahead of that one (flow/eco_test.tcl says why).
 set eco_test_hold 1
 # Of the top's inputs it repairs the paths from the APB and scan inputs. Their hold in shift counts
