@@ -273,6 +273,19 @@ proc port_hold_margin {patterns margin} {
   puts "port_hold_margin: $margin ps on hold paths from [llength $ports] input ports"
 }
 
+# Hold margins on single endpoints, given as pin and margin pairs, for hold repair alone (the
+# level's settings say why). With off set, each margin is taken off again.
+proc endpoint_hold_margins {pin_margins {off 0}} {
+  foreach {pin_name margin} $pin_margins {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      fail "hold margin endpoint $pin_name matches [llength $pin] pins"
+    }
+    set_path_margin -hold -to $pin [expr {$off ? 0 : $margin}]
+  }
+  puts "endpoint_hold_margins: [expr {[llength $pin_margins] / 2}] endpoints, [expr {$off ? "off" : "on"}]"
+}
+
 # A buffer at each port that has none after repair. buffer_ports passes by the ports that case
 # analysis holds constant, such as the top's scan_phase, which a gate behind test_mode drives; and
 # repair may take a port's buffer out, as the tree stage's repair did at the top's mem2_req_ready.

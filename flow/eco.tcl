@@ -16,7 +16,7 @@ foreach corner $corners {
 set setup_goal [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
 # Hold is repaired to a margin that the level's settings give (they say why). The paths that a
 # partition launches are repaired to the partition margin in all, and the paths from some ports
-# to a margin more; both come off before the stage reports.
+# and into some endpoints to a margin more; all come off before the stage reports.
 set hold_goal [expr {[info exists eco_hold_margin_ps] ? $eco_hold_margin_ps : 0}]
 set partition_margin [expr {[info exists partition_hold_margin_ps] ? $partition_hold_margin_ps - $hold_goal : 0}]
 if {$partition_margin > 0} {
@@ -24,6 +24,9 @@ if {$partition_margin > 0} {
 }
 if {[info exists eco_port_hold_margin_ps]} {
   port_hold_margin $eco_port_hold_ports $eco_port_hold_margin_ps
+}
+if {[info exists eco_endpoint_hold_margins]} {
+  endpoint_hold_margins $eco_endpoint_hold_margins
 }
 set setup_wns [worst_slack -max]
 set hold_wns  [worst_slack -min]
@@ -68,6 +71,9 @@ if {$partition_margin > 0} {
 }
 if {[info exists eco_port_hold_margin_ps]} {
   port_hold_margin $eco_port_hold_ports 0
+}
+if {[info exists eco_endpoint_hold_margins]} {
+  endpoint_hold_margins $eco_endpoint_hold_margins 1
 }
 buffer_left_ports
 legalize_changed $cells_before

@@ -108,9 +108,10 @@ set eco_area_per_period 20
 # into the long-haul registers read +0.6 ps at FF in the flow and -4.0 ps in sign-off (on flow
 # f482228, +0.2 and -4.5).
 set partition_hold_margin_ps 8
-# The ECO repairs hold to 4 ps wherever it misses that: sign-off read 1.6 ps less than the flow on
-# the top of 7ef6583, where u_release.rel_ack_haul[46] into u_release.rel_ack[46] held +1.1 ps
-# at FF in the flow and -0.5 ps in sign-off. Twelve ends held under 4 ps in the flow.
+# The ECO repairs hold to 4 ps wherever it misses that, as room for sign-off's own extraction.
+# The whole run of 7ef6583 missed hold at FF by 0.5 ps at u_release.rel_ack[46], and the flow's
+# worst end then held +1.1 ps; twelve ends held under 4 ps. That end was not the flow's worst: the
+# flow reads it at +16.3 ps (below), and this margin left it as it was.
 set eco_hold_margin_ps 4
 # Paths from the compute and memory ports get 4 ps more in the ECO. It times function mode, and
 # capture clocks the port registers through the test clock's mux: on the top of 7ef6583
@@ -118,6 +119,13 @@ set eco_hold_margin_ps 4
 # cu0_req_data[22] at +2.4 ps in the flow and -2.2 ps in capture. 34 port paths held under 8 ps.
 set eco_port_hold_ports {cu* mem*}
 set eco_port_hold_margin_ps 4
+# Hold ends that sign-off reads far below the flow get a margin of their own in the ECO, on top of
+# the 4 ps. The whole run of 6faecb9 read u_release.rel_ack[46] at -0.5 ps at FF in every mode,
+# where the flow read +16.3 ps: in sign-off the capture clock reached the register 9.5 ps later,
+# and the data 7.8 ps sooner. 16 ps more leaves it about 3 ps in sign-off.
+set eco_endpoint_hold_margins {
+  {u_release.rel_ack[46]$_DFF_P_/D} 16
+}
 # Hold in the test modes gets an ECO of its own ahead of that one (flow/eco_test.tcl says why).
 set eco_test_hold 1
 # Of the top's inputs it repairs the paths from the APB and scan inputs. Their hold in shift counts
