@@ -162,12 +162,12 @@ that the run exists or is scheduled but has not yet been seen to pass on the des
      - The crossbars and the port queues sit together over the port end of the die. The long haul to
        the banks is separate credited stages, with a spare stage if placement needs it.
      - Placed timing of the top at SS on the arbitration paths, with their wire lengths.
-     - passed in sign-off: the whole run on the routed top of flow f482228 (RTL e56f4f0) meets
-       setup on every path at SS with 12.6 ps to spare, the arbitration loops included, and flat
-       timing across both levels reads +6.6 ps. The routed top of flow 7d557a2 had missed by 337 ps,
+     - passed in sign-off: the whole run on the routed top of flow 6faecb9 (RTL e56f4f0) meets
+       setup on every path at SS with 16.3 ps to spare, the arbitration loops included, and flat
+       timing across both levels reads +14.9 ps (f482228: +12.6 and +6.6 ps). The routed top of flow 7d557a2 had missed by 337 ps,
        where the inputs reached ingress entries 270 um from their pins; the pin register of e56f4f0
        gives that wire a cycle (``runs/solleret_l2/timing_7d557a2.rst``,
-       ``runs/solleret_l2/closure_1136bc6.rst``).
+       ``runs/solleret_l2/closure_1136bc6.rst``, ``runs/solleret_l2/closure_7ef6583.rst``).
    * - SR-1
      - After a capture, shifting resumes with the phase count wherever the capture left it, so the
        next burst starts on a later phase and the chains shift out of order.

@@ -24,3 +24,6 @@ signoff_4415245,l2_bank,e56f4f0,whole sign-off PASS (27 passed; mutants 26 of 30
 final_4415245,solleret_l2,e56f4f0,final after both ECOs; ECO route in up to four rounds,21.8,0.0,0.9,4894,44 router,,runs/solleret_l2/closure_7ef6583.rst
 final_fd2699b,solleret_l2,e56f4f0,final after both ECOs; ECO route whole on the old guides; 7 slew pins,8.6,0.0,0.1,4894,18 router,12048.8,runs/solleret_l2/closure_7ef6583.rst
 final_7ef6583,solleret_l2,e56f4f0,final after both ECOs; limit repair on the second global route; no pin over a limit,18.1,0.0,1.1,4894,0 router,12056.6,runs/solleret_l2/closure_7ef6583.rst
+final_6faecb9,solleret_l2,e56f4f0,final after both ECOs; hold repaired to 4 ps and port paths to 8 ps,18.1,0.0,4.3,4894,0 router,,runs/solleret_l2/closure_7ef6583.rst
+signoff_6faecb9,solleret_l2,e56f4f0,whole sign-off (partial at the time of writing); 19 passed; slack fails by 0.5 ps of hold at u_release.rel_ack[46],16.3,0.0,-0.5,4894,0 router; deck passed (512 of 2556 windows),,runs/solleret_l2/closure_7ef6583.rst
+final_35cfb40,solleret_l2,e56f4f0,final after both ECOs; u_release.rel_ack[46] padded by name,18.1,0.0,4.3,4894,0 router,,runs/solleret_l2/closure_7ef6583.rst
