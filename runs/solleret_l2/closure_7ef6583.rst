@@ -251,4 +251,11 @@ arrives 9.5 ps later (450.7 against 441.2 ps), and its data 7.8 ps sooner (442.3
 450.1 ps). The cause of the difference was not found. 35cfb40 gives that end a hold margin of 16 ps
 more in the ECO: one hold buffer more, 89 ECO cells, no router violation, setup +18.1 ps and hold
 +4.3 ps at FF in the flow (final DEF e688c9a7dcbc886f). A run of slack and electrical alone on its
-layout had not reported when this record was written.
+layout (``signoff run signoff/solleret_l2.toml --only slack,electrical -j 4``, 50 minutes beside
+the whole run of 6faecb9) passes both:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 2978 s
+   PASS  slack        54 of 54 items passed, 2980 s
+   figures: period_ns=0.943 setup_slack_ns=0.016192 hold_slack_ns=0.002075
