@@ -153,7 +153,9 @@ that the run exists or is scheduled but has not yet been seen to pass on the des
      - open: the bank's functional drop is 1.39% at its M7 landings (sign-off of 7ac4c8e), within
        the locked 2.4% but over its planned share of 0.4%. On the routed top of flow f482228 the
        shift drop is 0.89% for the top and 0.16% for the bank; the top's functional drop has not
-       reported on any layout, so the functional sum is not measured.
+       reported on any layout before 35cfb40. The whole run of 35cfb40 reads the top's functional
+       drop at 4.47% on VDD and 6.11% on VSS (at a clock buffer in the spine), and ``ir_sum`` sums
+       5.86% and 7.43%: missed, cause not traced (``runs/solleret_l2/signoff_35cfb40.rst``).
    * - DR-13
      - Queue head to arbiter, grant and pop must close in 943 ps, about 350 um of wire each way at
        SS. With the queues over the ports and the arbiters by the far banks, the loop misses by 90 to

@@ -28,3 +28,4 @@ final_6faecb9,solleret_l2,e56f4f0,final after both ECOs; hold repaired to 4 ps a
 signoff_6faecb9,solleret_l2,e56f4f0,whole sign-off (partial at the time of writing); 19 passed; slack fails by 0.5 ps of hold at u_release.rel_ack[46],16.3,0.0,-0.5,4894,0 router; deck passed (512 of 2556 windows),,runs/solleret_l2/closure_7ef6583.rst
 final_35cfb40,solleret_l2,e56f4f0,final after both ECOs; u_release.rel_ack[46] padded by name,18.1,0.0,4.3,4894,0 router,,runs/solleret_l2/closure_7ef6583.rst
 slack_35cfb40,solleret_l2,e56f4f0,sign-off slack and electrical alone on the routed top; 54 of 54 slack items pass,16.2,0.0,2.1,4894,,,runs/solleret_l2/closure_7ef6583.rst
+signoff_35cfb40,solleret_l2,e56f4f0,whole sign-off; 23 passed; fails ir (4.47% VDD and 6.11% VSS functional) and levels; audits of clocks sdc constrained exceptions timed out,16.2,0.0,2.1,,0 router; deck passed,,runs/solleret_l2/signoff_35cfb40.rst
