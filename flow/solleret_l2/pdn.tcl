@@ -14,6 +14,14 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid top -layer $pdn_rail_layer -width $pdn_rail_width -followpins
 add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing $m7_strap_space \
   -pitch $m7_pair_pitch -offset $m7_offset
+# Each channel between partitions takes M7 pairs of its own, at the same places in every channel,
+# since the die-wide pattern lands at a different place in each.
+set first_channel_x [expr {$west_strip + $partition_width}]
+foreach strap_offset $channel_m7_offsets {
+  add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing $m7_strap_space \
+    -pitch $column_pitch -offset [expr {$first_channel_x + $strap_offset - $core_x}] \
+    -number_of_straps [expr {$partition_columns - 1}]
+}
 add_pdn_connect -grid top -layers [list $pdn_rail_layer M7]
 
 # M8 across the die

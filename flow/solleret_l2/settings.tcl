@@ -216,6 +216,13 @@ set m7_strap_width  0.288
 set m7_strap_space  0.096
 set m7_pair_pitch   10.8
 set m7_offset       2.7
+# The die-wide pattern leaves one pair in each 12 um channel: 7.4, 3.6 and 10.6 um from the channel's
+# west edge, from west to east. The routed top of 35cfb40 dropped 6.11% on VSS (functional, whole
+# run of that commit) at a cluster of five clock buffers 0.4 to 5 um from the west edge of the third
+# channel, fed over up to 10 um of M1 rail (70 ohm a um). Each channel therefore takes two more
+# pairs of its own, 2.4 and 8.4 um from its west edge, so that no cell there is more than about
+# 2.7 um of rail from a strap.
+set channel_m7_offsets {2.4 8.4}
 
 # Rails along the rows of the channels and strips, tied up to the M7 straps
 set pdn_rail_layer  M1
