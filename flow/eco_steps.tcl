@@ -151,7 +151,10 @@ proc route_and_write {stage} {
     fail "$antenna_violations nets break the antenna rules, listed in $report_dir/antenna.rpt"
   }
 
-  filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+  if {![info exists ::fill_cells]} {
+    set ::fill_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+  }
+  filler_placement $::fill_cells
   global_connect
   check_placement -verbose
   check_supplies

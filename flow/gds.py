@@ -130,7 +130,11 @@ def main(def_path, gds_path):
                  for _ in out.top_cell().shapes(index).each(db.Shapes.STexts))
     print(f"{top.name}: {placed} instances, {labels} labels; {moved} blocks moved to their DEF places; "
           f"empty macros: {' '.join(sorted(set(empty))) or 'none'}")
-    out.write(gds_path)
+    # No time stamps, so that the same layout always gives the same bytes: sign-off knows a
+    # partition's runs by the digest of its GDS.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    out.write(gds_path, options)
 
 
 if __name__ == "__main__":

@@ -43,8 +43,11 @@ if {$antenna_violations > 0} {
 }
 
 # Fill in every gap of every row, so that every n-well runs on to a tap; the taps stay. Each
-# threshold has its own fill, whose implant matches its neighbours.
-set fill_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+# threshold has its own fill, whose implant matches its neighbours. A level's settings may name
+# other fill cells.
+if {![info exists fill_cells]} {
+  set fill_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

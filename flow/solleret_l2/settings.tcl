@@ -241,6 +241,15 @@ set pdn_rail_width  0.018
 # top kept 390 violations, on M4 in the spine beside the M7 straps' via stacks.
 set pdn_v1_end_cap 0.006
 
+# Fill. The top's core is mostly free of cells, and with the two-site fillers alone the routed top
+# of 6da0bb5 held 2.3 million fill cells among 2.4 million. Sign-off's database of that layout was
+# 630 MB, and at that size sign-off runs one openroad session at a time: its timing audit of each
+# mode took about two hours, one mode after another. Decap cells, up to 1.188 um wide, fill first,
+# and the fillers close the gaps. They are spacers with M1 inside, placed after detailed routing,
+# where the top's signals start on M2.
+set fill_cells {DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL
+                FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+
 # Wire values that the kit's RC file leaves out, from its extraction rules, in kohm per um
 set m8_resistance   8.4e-3
 set m9_resistance   8.9e-3
