@@ -286,6 +286,20 @@ proc endpoint_hold_margins {pin_margins {off 0}} {
   puts "endpoint_hold_margins: [expr {[llength $pin_margins] / 2}] endpoints, [expr {$off ? "off" : "on"}]"
 }
 
+# Hold margins on single port paths, given as port, pin and margin triples, for hold repair alone.
+# With off set, each margin is taken off again.
+proc port_endpoint_hold_margins {port_pin_margins {off 0}} {
+  foreach {port_name pin_name margin} $port_pin_margins {
+    set port [get_ports -quiet $port_name]
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $port] != 1 || [llength $pin] != 1} {
+      fail "hold margin path $port_name to $pin_name matches [llength $port] ports and [llength $pin] pins"
+    }
+    set_path_margin -hold -from $port -to $pin [expr {$off ? 0 : $margin}]
+  }
+  puts "port_endpoint_hold_margins: [expr {[llength $port_pin_margins] / 3}] paths, [expr {$off ? "off" : "on"}]"
+}
+
 # A buffer at each port that has none after repair. buffer_ports passes by the ports that case
 # analysis holds constant, such as the top's scan_phase, which a gate behind test_mode drives; and
 # repair may take a port's buffer out, as the tree stage's repair did at the top's mem2_req_ready.

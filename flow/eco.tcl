@@ -28,6 +28,9 @@ if {[info exists eco_port_hold_margin_ps]} {
 if {[info exists eco_endpoint_hold_margins]} {
   endpoint_hold_margins $eco_endpoint_hold_margins
 }
+if {[info exists eco_port_endpoint_hold_margins]} {
+  port_endpoint_hold_margins $eco_port_endpoint_hold_margins
+}
 set setup_wns [worst_slack -max]
 set hold_wns  [worst_slack -min]
 if {![info exists eco_repair] || !$eco_repair || ($setup_wns >= $setup_goal && $hold_wns >= $hold_goal)} {
@@ -74,6 +77,9 @@ if {[info exists eco_port_hold_margin_ps]} {
 }
 if {[info exists eco_endpoint_hold_margins]} {
   endpoint_hold_margins $eco_endpoint_hold_margins 1
+}
+if {[info exists eco_port_endpoint_hold_margins]} {
+  port_endpoint_hold_margins $eco_port_endpoint_hold_margins 1
 }
 buffer_left_ports
 legalize_changed $cells_before

@@ -126,6 +126,16 @@ set eco_port_hold_margin_ps 4
 set eco_endpoint_hold_margins {
   {u_release.rel_ack[46]$_DFF_P_/D} 16
 }
+# The whole run of b14169c read three port paths under 4 ps in capture at FF, where the port
+# registers are clocked through the test clock's mux: cu4_req_mask[0] at -0.2 ps (+2.2 ps in
+# function), cu2_req_addr[31] at +3.3 ps and cu4_req_op[1] at +3.6 ps. Each takes 12 ps in the
+# ECO, 8 ps more than the other port paths. The margin names the port and the register, since a
+# margin from a port alone would rank above one on the register alone.
+set eco_port_endpoint_hold_margins {
+  {cu4_req_mask[0]}  {u_port4.pin_mask[0]$_DFF_P_/D}  12
+  {cu2_req_addr[31]} {u_port2.pin_addr[31]$_DFF_P_/D} 12
+  {cu4_req_op[1]}    {u_port4.pin_op[1]$_DFF_P_/D}    12
+}
 # Hold in the test modes gets an ECO of its own ahead of that one (flow/eco_test.tcl says why).
 set eco_test_hold 1
 # Of the top's inputs it repairs the paths from the APB and scan inputs. Their hold in shift counts
