@@ -84,5 +84,6 @@ if {$corner eq "ss"} {
   } else {
     write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
   }
-  write_verilog -remove_cells [list $tap_master FILLER*] $view_dir/$level.v
+  # Taps and fill are physical only: decaps fill the top first.
+  write_verilog -remove_cells [list $tap_master FILLER* DECAP*] $view_dir/$level.v
 }
