@@ -151,11 +151,12 @@ that the run exists or is scheduled but has not yet been seen to pass on the des
        the partition's IR run takes its sources at those landings.
      - Sign-off IR at each level in function and shift, and the project's summed-IR script.
      - open: the bank's functional drop is 1.39% at its M7 landings (sign-off of 7ac4c8e), within
-       the locked 2.4% but over its planned share of 0.4%. On the routed top of flow f482228 the
-       shift drop is 0.89% for the top and 0.16% for the bank; the top's functional drop has not
-       reported on any layout before 35cfb40. The whole run of 35cfb40 reads the top's functional
-       drop at 4.47% on VDD and 6.11% on VSS (at a clock buffer in the spine), and ``ir_sum`` sums
-       5.86% and 7.43%: missed, cause not traced (``runs/solleret_l2/signoff_35cfb40.rst``).
+       the locked 2.4% but over its planned share of 0.4%. The whole run of 35cfb40 read the top's
+       functional drop at 4.47% and 6.11%, traced to a channel's rails 10 um from its only M7 pair;
+       with two pairs in each channel (6da0bb5) the whole run of 7caeacd reads 2.08% and 2.02%, and
+       ``ir_sum`` sums 3.46% and 3.35% in function, missed, and 0.73% and 0.70% in shift, met. The
+       top's share is the bump-to-partition drop at 2.4 W/mm2, above the plan's 1.2 to 1.5
+       (``runs/solleret_l2/ir_6da0bb5.rst``, ``runs/solleret_l2/signoff_7caeacd.rst``).
    * - DR-13
      - Queue head to arbiter, grant and pop must close in 943 ps, about 350 um of wire each way at
        SS. With the queues over the ports and the arbiters by the far banks, the loop misses by 90 to

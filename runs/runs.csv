@@ -29,3 +29,7 @@ signoff_6faecb9,solleret_l2,e56f4f0,whole sign-off (partial at the time of writi
 final_35cfb40,solleret_l2,e56f4f0,final after both ECOs; u_release.rel_ack[46] padded by name,18.1,0.0,4.3,4894,0 router,,runs/solleret_l2/closure_7ef6583.rst
 slack_35cfb40,solleret_l2,e56f4f0,sign-off slack and electrical alone on the routed top; 54 of 54 slack items pass,16.2,0.0,2.1,4894,,,runs/solleret_l2/closure_7ef6583.rst
 signoff_35cfb40,solleret_l2,e56f4f0,whole sign-off; 23 passed; fails ir (4.47% VDD and 6.11% VSS functional) and levels; audits of clocks sdc constrained exceptions timed out,16.2,0.0,2.1,,0 router; deck passed,,runs/solleret_l2/signoff_35cfb40.rst
+ir_35cfb40,solleret_l2,e56f4f0,sign-off power and ir alone on a rebuild of 35cfb40; functional drop 4.52% VDD and 6.20% VSS in the third channel,,,,,,,runs/solleret_l2/ir_6da0bb5.rst
+ir_6da0bb5,solleret_l2,e56f4f0,sign-off power and ir alone with two M7 pairs in each channel; 2.10% VDD and 2.02% VSS,18.0,0.0,4.3,,0 router,,runs/solleret_l2/ir_6da0bb5.rst
+signoff_b14169c,solleret_l2,e56f4f0,whole sign-off with decap fill (stopped in its audits); 22 passed; slack fails hold in capture at FF by 0.2 ps on cu4_req_mask[0],19.8,0.0,-0.2,,0 router; deck passed,,runs/solleret_l2/signoff_7caeacd.rst
+signoff_7caeacd,solleret_l2,e56f4f0,whole sign-off; 28 passed; fails clocks on the test clock's port skew (168 ps in shift and 232 ps in capture against 125 ps),7.7,0.0,3.8,,0 router; deck passed,12004,runs/solleret_l2/signoff_7caeacd.rst

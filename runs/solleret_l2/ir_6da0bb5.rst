@@ -143,4 +143,5 @@ Drawn by ``checks/ir_map.py`` from each run's ``ir/NET.voltage.csv``, 1 um a pix
 at no drop and red at 16.8 mV (2.4%), white above it. Partitions are grey.
 
 - ``ir_func_VDD_35cfb40.png``, ``ir_func_VSS_35cfb40.png``: the layout of 35cfb40.
-- ``ir_func_VDD.png``, ``ir_func_VSS.png``: the layout of 6da0bb5.
+- The maps of 6da0bb5 were drawn the same way; ``ir_func_VDD.png`` and ``ir_func_VSS.png`` now hold
+  those of 7caeacd, whose channels and drop match (``runs/solleret_l2/signoff_7caeacd.rst``).
