@@ -69,6 +69,19 @@ proc time_scan_paths {} {
   if {[llength [get_clocks -quiet pclk]] > 0} {
     set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
   }
+  # With scan_en free, a level's phase counter reaches its phase gates' enables at the core period.
+  # No mode has that path. Function holds scan_en at 0, and each enable is (count == k) or not
+  # scan_en, so it stays 1 there; shift and capture run the test clock at its own period, where
+  # sign-off times the path. Hold on it stays.
+  global phase_counter phase_gate_enables
+  if {[info exists phase_counter]} {
+    set counter_cells [get_cells -quiet $phase_counter]
+    set enable_pins [get_pins -quiet $phase_gate_enables]
+    if {[llength $counter_cells] == 0 || [llength $enable_pins] == 0} {
+      fail "no phase counter ($phase_counter) or phase gate enable ($phase_gate_enables)"
+    }
+    set_false_path -setup -from $counter_cells -to $enable_pins
+  }
 }
 
 # Slew, load and fanout repair on every net. The functional constraints hold test_mode at 0, and

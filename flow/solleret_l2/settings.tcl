@@ -156,18 +156,15 @@ set eco_test_hold_inputs {apb_* scan_in*}
 # -149 ps on u_testclk.u_gate0 (flow 87fabe9).
 set eco_test_clock_late_derate 1.09
 
-# The phase counter, a register of the test clock itself, feeds the phase gates' enables and the
-# scan_phase register. The tree builder balanced it with the registers behind the gates, 760 to
-# 831 ps deep at SS, while the tree reaches u_testclk.u_gate0 at 46 ps and the other gates at 450
-# to 530 ps: the enable of u_gate0 kept about 80 ps for clock-to-output, logic and wire in
-# function, and missed setup by 148.7 ps on the routed top of 7ac4c8e. On the clock net of the
-# latest phase gate it launches at that gate's own edge, and u_gate0 then leaves it about 330 ps.
-# The scan_phase register stays with the registers: moved too, as in flow 1136bc6, it came 110 ps
-# ahead of their mean arrival in capture, and the scan_phase output missed hold by 9.3 ps at FF in
-# flat timing.
-set test_clock tclk
-set phase_gates {u_testclk.u_gate*.u_icg}
-set test_clock_registers {u_testclk.phase_count*}
+# The phase counter and the scan_phase register stay on the test clock's tree, which balances them
+# with the registers behind the phase gates. Sign-off counts all three as port registers, and in
+# capture it holds them within 125 ps of the mean arrival of every register: on the clock net of
+# the latest phase gate, as in flow 7caeacd, the counter came 232 ps early at SS. The flow frees
+# scan_en, and then times the counter into the phase gates' enables at the core period, with the
+# counter about 800 ps and u_gate0 46 ps deep; it missed by 148.7 ps on the routed top of 7ac4c8e.
+# No mode has that path, so the flow takes no setup on it (time_scan_paths says why).
+set phase_counter {u_testclk.phase_count*}
+set phase_gate_enables {u_testclk.u_gate*.u_icg/ENA}
 
 # Pins. The south edge takes a pin every 0.192 um (four M5 tracks, three M7 tracks), centred,
 # alternating between M5 and M7, so each layer holds a pin every 0.384 um. The north edge takes a
