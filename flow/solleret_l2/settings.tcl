@@ -130,11 +130,17 @@ set eco_endpoint_hold_margins {
 # registers are clocked through the test clock's mux: cu4_req_mask[0] at -0.2 ps (+2.2 ps in
 # function), cu2_req_addr[31] at +3.3 ps and cu4_req_op[1] at +3.6 ps. Each takes 12 ps in the
 # ECO, 8 ps more than the other port paths. The margin names the port and the register, since a
-# margin from a port alone would rank above one on the register alone.
+# margin from a port alone would rank above one on the register alone. The whole run of 4b7384f
+# read two more in capture at SS: cu4_req_data[53] at -5.9 ps and cu3_req_op[3] at +5.6 ps, where
+# the flow reads +14.2 and +16.5 ps. Sign-off's extraction gives their wires about a fifth less
+# capacitance (15.9 fF against 20.1 fF after cu4_req_data[53]'s buffer), so the data arrive
+# sooner. Their margins at FF, 27 and 19 ps, add about 13 and 6 ps at SS.
 set eco_port_endpoint_hold_margins {
   {cu4_req_mask[0]}  {u_port4.pin_mask[0]$_DFF_P_/D}  12
   {cu2_req_addr[31]} {u_port2.pin_addr[31]$_DFF_P_/D} 12
   {cu4_req_op[1]}    {u_port4.pin_op[1]$_DFF_P_/D}    12
+  {cu4_req_data[53]} {u_port4.pin_data[53]$_DFF_P_/D} 27
+  {cu3_req_op[3]}    {u_port3.pin_op[3]$_DFF_P_/D}    19
 }
 # Hold in the test modes gets an ECO of its own ahead of that one (flow/eco_test.tcl says why).
 set eco_test_hold 1
