@@ -89,7 +89,13 @@ def main():
         TOP_SETTINGS, ["m7_pair_pitch", "m7_offset", "m7_strap_width", "m7_strap_space"]))
     if pitch > MAX_LANDING_PITCH_UM:
         sys.exit(f"ir_sources: the top's M7 pair pitch of {pitch} um exceeds {MAX_LANDING_PITCH_UM} um")
-    (strap_layer,) = tcl_settings(BANK_SETTINGS, ["pdn_pin_layer"])
+    (strap_layer, bank_pitch, bank_first_pair) = tcl_settings(
+        BANK_SETTINGS, ["pdn_pin_layer", "top_m7_pair_pitch", "top_m7_first_pair"])
+    # The bank's M5 pairs and its densest macros stand under the M7 pairs that its settings assume.
+    top_first_pair = offset + (width + space) / 2
+    if abs(float(bank_pitch) - pitch) > 1e-6 or abs(float(bank_first_pair) - top_first_pair) > 1e-6:
+        sys.exit(f"ir_sources: {BANK_SETTINGS} takes the M7 pairs every {bank_pitch} um from {bank_first_pair} um, "
+                 f"and {TOP_SETTINGS} lays them every {pitch:g} um from {top_first_pair:g} um")
     die_width, straps = read_def_straps(def_path, strap_layer)
     columns = landing_columns(die_width, pitch, offset, width, space)
 
