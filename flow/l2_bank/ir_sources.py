@@ -5,7 +5,9 @@ The top feeds each partition only through its M7 straps, which cross every M6 st
 partition. The partition's own IR run therefore takes its sources at those crossings, and not
 along the whole M6 pin. The M7 positions come from the top's settings (the grid is laid out from
 each partition's west edge, so every copy sees the same landings); the M6 straps come from the
-bank's routed DEF. A mirrored copy (MX) flips y only, so the landings hold for all eight.
+bank's routed DEF. A mirrored copy (MX) flips y only, so the landings hold for all eight. The
+bank's grid and floorplan put its M5 pairs and densest macros under the M7 pairs that its own
+settings assume, so the script stops if the top's settings lay them elsewhere.
 
 Usage, from the project's root: flow/l2_bank/ir_sources.py [DEF] [OUTPUT]
 """

@@ -54,9 +54,9 @@ set m6_offset [format %.3f [expr {($core_height - $m6_pair_span \
 # The top's M7 pairs stand every 10.8 um from the partition's west edge, VDD 2.7 um in and VSS
 # 0.384 um east of it, so the first pair is centred 2.892 um in. ir_sources.py stops if the top's
 # settings say otherwise. Every fourth M5 pair stands centred under an M7 pair, VDD under VDD, and
-# a landing's current then goes straight down to M5. On the first grid (M5 pairs 1.9 um west of
-# the landings) the tag ways and the miss-table halves, which draw 40 to 62 W/mm2, took 7 to 9 mV
-# of their drop from the M6 and M5 between the landings and the macros.
+# a landing's current then goes straight down to M5. On the first grid (M5 VDD straps 0.8 um
+# from the VDD landings) a miss-table half, at 62 W/mm2 the densest load, took 6.3 mV of its
+# 9.7 mV from the M5 and M6 between the last landing and the macro.
 set top_m7_pair_pitch 10.8
 set top_m7_first_pair 2.892
 set m5_strap_width 0.216
