@@ -133,7 +133,7 @@ place_fixed [lindex $data_macros 3] [expr {$pair_b_x + $macro_width}] 0 MY
 # Each stack is centred under one of the top's M7 pairs, the westmost and the eastmost that it
 # fits under. A tag way draws 3.5 mW and a miss-table half 6.3 mW at functional peak, on 88 and
 # 102 um2. Flush with the edges, the halves stood 7.5 um east of the last landing and the tag ways
-# 4.6 um from the nearest, and their drop was 9.7 and 5.0 mV on the first grid.
+# 4.8 um from the nearest, and their drop was 9.7 and 5.0 mV on the first grid.
 proc m7_pair_centres {} {
   global top_m7_first_pair top_m7_pair_pitch die_width
   set centres {}
