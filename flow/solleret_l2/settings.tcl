@@ -191,11 +191,18 @@ set pin_pitch_tracks 4
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_reach 25.0
 
-# Power grid. Bumps stand on a 50 um pitch over the die in north-south lines, centred on the die,
-# VDD and VSS lines alternating from VDD in the west. A bump pad is taken as 25 um, half the
-# pitch. Under each line six M9 straps of 1.8 um at 4.64 um fill the pad's width. The grid
-# builder drops a strap of the same net closer than about 2 um to the last one, and 1.8 um stays
-# under the kit's width for double cuts.
+# Power grid. Bumps stand on a 50 um pitch over the die, centred on it, in a checkerboard: VDD
+# and VSS alternate along every row and every column, from VDD at the south-west corner. Every
+# bump column then carries both nets, and no point of the die is more than 25 um east or west of
+# a column. With VDD and VSS in alternate whole columns (whole run of 7caeacd), a partition under
+# a column of one net dropped about 0.8% on that net and 1.9% on the other, whose current crossed
+# up to 50 um of M8. With the checkerboard the partitions drop 1.42% on VDD and 1.63% on VSS at
+# most (runs/solleret_l2/ir_checker.rst).
+# A bump pad is taken as 25 um, half the pitch. Under each column six M9 straps fill the pad's
+# width, VDD and VSS alternating, and each pad feeds only its own net's three. The kit's rules
+# allow M9 up to 2.0 um wide. The grid builder drops a strap closer than about 2 um to a strap of
+# the other net: it dropped them at 2.0 um apart and kept them at 2.04 um. So the straps are
+# 1.96 um wide at 4.0 um.
 set bump_pitch      50.0
 set bump_pad        25.0
 set bump_columns    [expr {int($die_width / $bump_pitch)}]
@@ -203,18 +210,30 @@ set bump_rows       [expr {int($die_height / $bump_pitch)}]
 set first_bump_x    [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
 set first_bump_y    [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
 set bump_nets       {VDD VSS}
-set m9_strap_width  1.8
-set m9_strap_pitch  4.64
+set m9_strap_width  1.96
+set m9_strap_pitch  4.0
+# As many straps as fit under a pad, in whole VDD and VSS pairs
 set m9_straps_per_pad [expr {int(($bump_pad - $m9_strap_width) / $m9_strap_pitch + 1e-9) + 1}]
+set m9_straps_per_pad [expr {$m9_straps_per_pad - $m9_straps_per_pad % [llength $bump_nets]}]
 
-# Centres of the M9 straps under the pads of bump line (column) number line, in um from the
-# die's west edge. The grid and the bumps' source points both take them from here.
-proc m9_strap_centres {line} {
-  global first_bump_x bump_pitch bump_pad m9_strap_width m9_strap_pitch m9_straps_per_pad
+# Net of the bump in column column and row row, counted from the die's south-west corner
+proc bump_net {column row} {
+  global bump_nets
+  return [lindex $bump_nets [expr {($column + $row) % [llength $bump_nets]}]]
+}
+
+# Centres of the M9 straps of net under the pads of bump column column, in um from the die's
+# west edge. The straps are centred on the column, and the first, in the west, is VDD. The grid
+# and the bumps' source points both take them from here.
+proc m9_strap_centres {column net} {
+  global first_bump_x bump_pitch bump_nets m9_strap_pitch m9_straps_per_pad
+  set column_x [expr {$first_bump_x + $column * $bump_pitch}]
+  set first [expr {$column_x - ($m9_straps_per_pad - 1) * $m9_strap_pitch / 2}]
   set centres {}
-  set first [expr {$first_bump_x + $line * $bump_pitch - $bump_pad / 2 + $m9_strap_width / 2}]
   for {set strap 0} {$strap < $m9_straps_per_pad} {incr strap} {
-    lappend centres [expr {$first + $strap * $m9_strap_pitch}]
+    if {[lindex $bump_nets [expr {$strap % [llength $bump_nets]}]] eq $net} {
+      lappend centres [expr {$first + $strap * $m9_strap_pitch}]
+    }
   }
   return $centres
 }
