@@ -201,22 +201,51 @@ expect fail scan_chains solleret_l2_scan_chain_spread_pct "fails on the top over
 expect cannot scan_chains - "cannot run on the top without the bank's layout" CHECK_DEF=$top CHECK_PARTITION_DEF=$work/absent.def
 expect cannot scan_chains - "cannot run on the top over a cut bank segment" CHECK_DEF=$top CHECK_PARTITION_DEF=$work/cut.def
 
-# Summed IR drop
+# Summed IR drop. Each top run is a folder with its report.json and the node voltages of its ir
+# check under ir/; a bad copy is made in a folder of its own.
 ir=tests/cases/ir
-good_ir="--func $ir/solleret_l2_func.json $ir/l2_bank_func.json --shift $ir/solleret_l2_shift.json $ir/l2_bank_shift.json"
-expect pass ir_sum - "passes on drops of 1.9% and 1.4% summed" $good_ir
-copy $ir/solleret_l2_func.json $work/top_func_high.json '"text": "1.62 %' '"text": "2.1 %'
-expect fail ir_sum ir_sum_func_VDD_pct "fails on a top VDD drop of 2.1% with 0.31% in the partition" \
-  --func $work/top_func_high.json $ir/l2_bank_func.json --shift $ir/solleret_l2_shift.json $ir/l2_bank_shift.json
+top_func=$ir/solleret_l2_func/report.json
+top_shift=$ir/solleret_l2_shift/report.json
+ir_copy() {
+  rm -rf "$work/$1"
+  cp -r "$ir/solleret_l2_func" "$work/$1"
+}
+good_ir="--func $top_func $ir/l2_bank_func.json --shift $top_shift $ir/l2_bank_shift.json"
+expect pass ir_sum - "passes on a top drop of 1.62% and 1.0% at a partition, with 0.31% in the partition" $good_ir
+ir_copy partition_high
+copy $ir/solleret_l2_func/ir/VDD.voltage.csv $work/partition_high/ir/VDD.voltage.csv "u_bank0,VDD,M1,30.0000,20.0000,0.693000" \
+  "u_bank0,VDD,M1,30.0000,20.0000,0.684600"
+copy $top_func $work/partition_high/report.json '"text": "1.62 %' '"text": "2.2 %'
+expect fail ir_sum ir_sum_func_VDD_pct "fails on a top drop of 2.2% at u_bank0 with 0.31% in the partition" \
+  --func $work/partition_high/report.json $ir/l2_bank_func.json --shift $top_shift $ir/l2_bank_shift.json
+ir_copy top_high
+copy $ir/solleret_l2_func/ir/VDD.voltage.csv $work/top_high/ir/VDD.voltage.csv "u_cell,VDD,M1,10.0000,20.0000,0.688660" \
+  "u_cell,VDD,M1,10.0000,20.0000,0.682500"
+copy $top_func $work/top_high/report.json '"text": "1.62 %' '"text": "2.5 %'
+expect fail ir_sum ir_sum_func_VDD_pct "fails on a top drop of 2.5% away from the partitions" \
+  --func $work/top_high/report.json $ir/l2_bank_func.json --shift $top_shift $ir/l2_bank_shift.json
+ir_copy other_run
+copy $ir/solleret_l2_func/ir/VSS.voltage.csv $work/other_run/ir/VSS.voltage.csv "u_cell,VSS,M1,10.0000,20.0000,0.010360" \
+  "u_cell,VSS,M1,10.0000,20.0000,0.013300"
+expect cannot ir_sum - "cannot run on voltages of another run than the report's" \
+  --func $work/other_run/report.json $ir/l2_bank_func.json --shift $top_shift $ir/l2_bank_shift.json
+ir_copy no_partition
+copy $ir/solleret_l2_func/ir/VDD.voltage.csv $work/no_partition/ir/VDD.voltage.csv "u_bank0," "u_cell0," "u_bank1," "u_cell1,"
+expect cannot ir_sum - "cannot run on voltages without a partition instance" \
+  --func $work/no_partition/report.json $ir/l2_bank_func.json --shift $top_shift $ir/l2_bank_shift.json
+ir_copy no_voltages
+rm "$work/no_voltages/ir/VSS.voltage.csv"
+expect cannot ir_sum - "cannot run without the top's voltage file" \
+  --func $work/no_voltages/report.json $ir/l2_bank_func.json --shift $top_shift $ir/l2_bank_shift.json
 expect cannot ir_sum - "cannot run on a shift run given as the functional one" \
-  --func $ir/solleret_l2_shift.json $ir/l2_bank_func.json --shift $ir/solleret_l2_shift.json $ir/l2_bank_shift.json
+  --func $top_shift $ir/l2_bank_func.json --shift $top_shift $ir/l2_bank_shift.json
 expect cannot ir_sum - "cannot run on the partition's run given as the top's" \
-  --func $ir/l2_bank_func.json $ir/l2_bank_func.json --shift $ir/solleret_l2_shift.json $ir/l2_bank_shift.json
+  --func $ir/l2_bank_func.json $ir/l2_bank_func.json --shift $top_shift $ir/l2_bank_shift.json
 copy $ir/l2_bank_shift.json $work/bank_shift_error.json '"text": "0.2 %' '"text": "no value was measured (got None)'
 expect cannot ir_sum - "cannot run on an ir item that measured nothing" \
-  --func $ir/solleret_l2_func.json $ir/l2_bank_func.json --shift $ir/solleret_l2_shift.json $work/bank_shift_error.json
+  --func $top_func $ir/l2_bank_func.json --shift $top_shift $work/bank_shift_error.json
 expect cannot ir_sum - "cannot run without a report" \
-  --func $ir/solleret_l2_func.json $work/absent.json --shift $ir/solleret_l2_shift.json $ir/l2_bank_shift.json
+  --func $top_func $work/absent.json --shift $top_shift $ir/l2_bank_shift.json
 
 # Flat timing. The small top and bank are copied so that each netlist is newer than its SPEF,
 # as the views of a route are.
@@ -278,7 +307,7 @@ expect_runner 1 "fails on a pending row whose figure passes" \
 expect_runner 1 "fails on a check that can't run, pending or not" \
   "l2_bank_utilization_pct  56.2%, the outline is too small" layout l2_bank $work/absent.def utilization
 expect_runner 1 "fails on the summed IR drop without a shift report" "" \
-  ir $ir/solleret_l2_func.json $ir/l2_bank_func.json $work/absent.json $ir/l2_bank_shift.json
+  ir $top_func $ir/l2_bank_func.json $work/absent.json $ir/l2_bank_shift.json
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
