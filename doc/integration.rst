@@ -194,8 +194,8 @@ The block takes its supply from bumps on a 50 um pitch over its whole area, in r
 between VDD and VSS, about 36 bumps a rail. M8 and M9 carry only power, and M9 straps under each bump
 row are as wide as a bump pad. The static IR budget is 2.4% per rail at each mode's peak power, which
 is 3% at 1.25 times peak. The top takes 2.0% of it and each partition 0.4%. The locked partition
-limit of 2.4% is this whole budget, and the project's summed-IR check holds the sum of the two levels'
-drops to it. The peak in shift comes with every clock gate open and the macros idle.
+limit of 2.4% is this whole budget. The project's summed-IR check holds a partition's cells to it
+with the top's drop at the partition added, and the top's own cells with the top's drop alone. The peak in shift comes with every clock gate open and the macros idle.
 
 
 What integration supplies

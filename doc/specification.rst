@@ -1453,7 +1453,9 @@ pin. Both modes get the same split, functional peak and shift peak.
 
 The locked partition limit ``ir_drop_pct`` = 2.4 is the whole block's budget, checked by sign-off on
 the partition alone. The plan gives the partition 0.4% of it. The project's own summed-IR script
-adds the top's and the partition's drops and holds the sum to 2.4%.
+holds every cell to 2.4%. A cell of the top sees the top's drop. A cell of a partition sees the
+top's drop at its partition plus the partition's own drop, so the script adds the top's worst drop
+at a partition instance to the partition's worst drop.
 
 Peak power estimate
 -------------------
