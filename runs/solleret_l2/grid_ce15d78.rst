@@ -1,0 +1,140 @@
+Both grids together: bank macros under the landings, bumps in a checkerboard
+==============================================================================
+
+This record puts the two IR changes of ``runs/l2_bank/ir_grid.rst`` (the bank's M5 pairs and
+small macros under the top's M7 pairs) and ``runs/solleret_l2/ir_checker.rst`` (bumps in a
+checkerboard) into one build, flow commit ce15d78 on the test-clock and hold-margin flow of
+d9affdc. The summed IR drop meets 2.4% in function and shift. The top's whole run failed slack on
+hold at four port registers, by up to 8.4 ps in capture at FF, and was stopped there.
+
+Builds
+------
+
+``make l2_bank THREADS=8`` and ``make solleret_l2 THREADS=8``, every bank and top stage from the
+floorplan on. The bank's final DEF is 54a8b373537517a2 and its GDS 055b6be1c5078a0e; the top's
+final DEF is 57e1f6368626a433.
+
+.. list-table:: Flow's final report
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS
+     - Hold at FF
+     - Router violations
+   * - l2_bank
+     - +26.1 ps
+     - +11.4 ps
+     - 0
+   * - solleret_l2
+     - +19.7 ps
+     - +4.4 ps
+     - 0
+
+The bank's ECO had nothing to do. The top's ECO changed 37 cells; the top holds 77,618 logic
+cells.
+
+Bank sign-off
+-------------
+
+``signoff run signoff/l2_bank.toml -j 4`` on this build:
+
+.. code-block:: text
+
+   figures: ... power_mw=69.303 period_ns=0.943 setup_slack_ns=0.034465 hold_slack_ns=0.011183 timed_endpoints=37779 exceptions=5 excepted_endpoints=0
+   SIGNOFF PASS l2_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The bank's ir item reads 0.28% on VDD (1.96 mV at tag way 2) and 0.459% on VSS (3.22 mV at a
+miss-table half). Its shift run (``l2_bank_shift``, power and ir) reads 9.576 mW, 0.036% and
+0.052%.
+
+Top: power, IR and the summed drop
+----------------------------------
+
+``signoff run signoff/solleret_l2.toml -j 4 --only power,ir`` and the same for
+``solleret_l2_shift``:
+
+.. code-block:: text
+
+   func   total 580.8 mW   drop/VDD 1.8781 % (13.1 mV at rebuffer3730, spine)   drop/VSS 1.6716 % (11.7 mV at clkbuf_21_57_0__09855_, north edge)
+   shift  total 16.1 mW    drop/VDD 0.56486 %                                   drop/VSS 0.39571 %
+
+``checks/ir_sum.py`` on the four reports:
+
+.. code-block:: text
+
+   MEASURE ir_sum_func_VDD_pct 1.878 % PASS (limit at most 2.4 %: top cells 1.878; partition cells 1.698, top at the partition 1.418 + partition 0.280)
+   MEASURE ir_sum_func_VSS_pct 2.081 % PASS (limit at most 2.4 %: top cells 1.672; partition cells 2.081, top at the partition 1.622 + partition 0.459)
+   MEASURE ir_sum_shift_VDD_pct 0.565 % PASS (limit at most 2.4 %: top cells 0.565; partition cells 0.042, top at the partition 0.006 + partition 0.036)
+   MEASURE ir_sum_shift_VSS_pct 0.396 % PASS (limit at most 2.4 %: top cells 0.396; partition cells 0.059, top at the partition 0.007 + partition 0.052)
+
+The worst top cells moved with the new tree: on the checkerboard trial of 120d9ce the clock trunk
+in the spine read 2.21%, and on this layout no point of the top reads over 1.88%.
+
+The shift run of the top counts each bank with its Liberty alone: sign-off takes a partition's
+power from its own run only where that run says PASS, and the bank's shift run checks power and
+ir alone. So the top's drop at the partitions in shift (0.006%) leaves out the banks' 9.6 mW
+each. Scaled from the functional run (1.42% at 69.3 mW a bank), it would be about 0.2%, and the
+shift sums would stay under 0.8%. This holds for every shift run of the top so far.
+
+Top whole run
+-------------
+
+``signoff run signoff/solleret_l2.toml -j 8 --record``, started at 07:20 UTC beside the whole run
+of d9affdc. The two runs together filled the machine's memory, and the kernel stopped the run of
+d9affdc before 08:23. This run was stopped at 08:24 once slack had failed. Its reported items:
+
+.. code-block:: text
+
+   PASS  grid, crossings, equiv, bench, rtl, coverage, macros, gatesim, parasitics, electrical,
+         corners, lvs, power, ir, size, structure, design, placement, lock
+   FAIL  slack        50 of 54 items passed, 3330 s
+           fail hold/func/FF: -0.003056 ns (at least 0), cu0_req_addr[25] to u_port0.pin_addr[25]$_DFF_P_/D; 1 of 35566 endpoints miss
+           fail hold/capture/SS: -2.8e-05 ns (at least 0), cu0_req_addr[25] to u_port0.pin_addr[25]$_DFF_P_/D; 1 of 52694 endpoints miss
+           fail hold/capture/TT: -0.00355 ns (at least 0), cu0_req_addr[25] to u_port0.pin_addr[25]$_DFF_P_/D; 1 of 52694 endpoints miss
+           fail hold/capture/FF: -0.008403 ns (at least 0), cu0_req_addr[25] to u_port0.pin_addr[25]$_DFF_P_/D; 4 of 52694 endpoints miss, by 0.02046 ns in all
+
+drc, routing, mutants, clocks and the timing audits did not report.
+
+Port hold, flow against sign-off
+--------------------------------
+
+The four misses are compute-port inputs into their pin registers. A scratch session of the flow's
+timer on this layout (its own SPEF, the sign-off constraints of each mode) read every port path
+under 40 ps and set it beside sign-off's slack of the same end:
+
+.. list-table:: Port hold, flow's slack against sign-off's (ps)
+   :header-rows: 1
+
+   * - End
+     - capture FF, flow
+     - capture FF, sign-off
+     - func FF, flow
+     - func FF, sign-off
+   * - u_port0.pin_addr[25]
+     - -0.2
+     - -8.4
+     - +2.4
+     - -3.1
+   * - u_port1.pin_data[51]
+     - +0.7
+     - -5.0
+     - +3.3
+     - +0.4
+   * - u_port1.pin_data[6]
+     - +3.9
+     - -3.9
+     - +6.4
+     - +1.4
+   * - u_port1.pin_op[0]
+     - +2.2
+     - -3.2
+     - +4.8
+     - +2.2
+
+Two causes add. The ECO repairs port hold to 4 ps in function only, and capture reads the same
+paths 2 to 3 ps lower, since the port registers are clocked through the test clock's mux: the
+flow itself reads cu0_req_addr[25] at -0.2 ps in capture. And sign-off reads these ends 5 to 8 ps
+below the flow, since its extraction gives their wires less capacitance (the median over 1,220
+capture port ends is 1.8 ps, the extremes -8.8 and +21.5 ps). In the flow, 12 port ends read under
+8 ps in capture at FF, 26 under 12 ps and 57 under 16 ps. Repairing the port ends in capture as
+well, to about 12 ps, would pad about 26 ends; that was not run.
