@@ -156,7 +156,10 @@ that the run exists or is scheduled but has not yet been seen to pass on the des
        with two pairs in each channel (6da0bb5) the whole run of 7caeacd reads 2.08% and 2.02%, and
        ``ir_sum`` sums 3.46% and 3.35% in function, missed, and 0.73% and 0.70% in shift, met. The
        top's share is the bump-to-partition drop at 2.4 W/mm2, above the plan's 1.2 to 1.5
-       (``runs/solleret_l2/ir_6da0bb5.rst``, ``runs/solleret_l2/signoff_7caeacd.rst``).
+       (``runs/solleret_l2/ir_6da0bb5.rst``, ``runs/solleret_l2/signoff_7caeacd.rst``). On d9affdc
+       the sum is 3.31% and 3.35%. Bumps in a checkerboard with the bank's small macros under the
+       landings meet it at 1.88% and 2.08% (``runs/solleret_l2/grid_ce15d78.rst``); that top is
+       not yet closed on port hold.
    * - DR-13
      - Queue head to arbiter, grant and pop must close in 943 ps, about 350 um of wire each way at
        SS. With the queues over the ports and the arbiters by the far banks, the loop misses by 90 to

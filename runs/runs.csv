@@ -33,3 +33,8 @@ ir_35cfb40,solleret_l2,e56f4f0,sign-off power and ir alone on a rebuild of 35cfb
 ir_6da0bb5,solleret_l2,e56f4f0,sign-off power and ir alone with two M7 pairs in each channel; 2.10% VDD and 2.02% VSS,18.0,0.0,4.3,,0 router,,runs/solleret_l2/ir_6da0bb5.rst
 signoff_b14169c,solleret_l2,e56f4f0,whole sign-off with decap fill (stopped in its audits); 22 passed; slack fails hold in capture at FF by 0.2 ps on cu4_req_mask[0],19.8,0.0,-0.2,,0 router; deck passed,,runs/solleret_l2/signoff_7caeacd.rst
 signoff_7caeacd,solleret_l2,e56f4f0,whole sign-off; 28 passed; fails clocks on the test clock's port skew (168 ps in shift and 232 ps in capture against 125 ps),7.7,0.0,3.8,,0 router; deck passed,12004,runs/solleret_l2/signoff_7caeacd.rst
+signoff_4b7384f,solleret_l2,e56f4f0,whole sign-off (stopped once slack failed); slack fails hold in capture at SS by 5.9 ps on cu4_req_data[53],20.1,0.0,-5.9,,0 router,,runs/solleret_l2/signoff_d9affdc.rst
+ir_120d9ce,solleret_l2,e56f4f0,sign-off power ir grid routing with bumps in a checkerboard; 2.21% VDD and 2.00% VSS; partitions 1.42% and 1.63%,19.1,0.0,4.3,,0 router,,runs/solleret_l2/ir_checker.rst
+ir_482b555,l2_bank,e56f4f0,sign-off power ir slack grid routing drc with macros and M5 under the M7 landings; 0.28% VDD and 0.46% VSS,34.5,0.0,11.2,,0 router; deck passed,,runs/l2_bank/ir_grid.rst
+signoff_ce15d78,solleret_l2,e56f4f0,bank whole sign-off PASS; top whole sign-off stopped once slack failed hold at cu0_req_addr[25] by 8.4 ps; summed IR 1.88% and 2.08%,19.7,0.0,-8.4,,0 router,,runs/solleret_l2/grid_ce15d78.rst
+signoff_d9affdc,solleret_l2,e56f4f0,whole sign-off; 28 passed; every design check passes; clocks and record fail only on stale pending rows,22.1,0.0,4.3,,0 router; deck passed,12015,runs/solleret_l2/signoff_d9affdc.rst
