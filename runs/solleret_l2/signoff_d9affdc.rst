@@ -142,3 +142,51 @@ The shift run of the top counts each bank with its Liberty alone, since the bank
 power and ir only and sign-off takes a partition's power only from a run that says PASS. The top's
 drop at the partitions in shift therefore leaves out the banks' 9.6 mW each; scaled from the
 functional run it would be about 0.3%.
+
+Whole run on 23e5a01
+--------------------
+
+The same layout, with the stale pending rows gone: signoff run signoff/solleret_l2.toml -j 10
+--record, started at 10:58 UTC on 2026-12-24, alone on the machine, 1 h 47 min. It wrote the
+same 22 figures as the run above, so runs/signoff.csv is unchanged. Its lines, the notes left
+out:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 46 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 59 s
+   PASS  placement    4 of 4 items passed, 92 s
+   PASS  design       14 of 14 items passed, 114 s
+   PASS  grid         7 of 7 items passed, 133 s
+   PASS  bench        17 of 17 items passed, 149 s
+   PASS  coverage     3 of 3 items passed, 219 s
+   PASS  crossings    14 of 14 items passed, 236 s
+   PASS  equiv        6 of 6 items passed, 238 s
+   PASS  rtl          6 of 6 items passed, 343 s
+   PASS  macros       7 of 7 items passed, 667 s
+   PASS  gatesim      24 of 24 items passed, 811 s
+   PASS  power        4 of 4 items passed, 959 s
+   PASS  parasitics   3 of 3 items passed, 992 s
+   PASS  electrical   19 of 19 items passed, 996 s
+   PASS  slack        54 of 54 items passed, 1013 s
+   PASS  corners      14 of 14 items passed, 1016 s
+   PASS  lvs          7 of 7 items passed, 1204 s
+   PASS  ir           2 of 2 items passed, 1265 s
+   PASS  mutants      2 of 2 items passed, 1443 s
+   PASS  routing      6 of 6 items passed, 1519 s
+   PASS  drc          3 of 3 items passed, 3749 s
+   PASS  exceptions   3 of 3 items passed, 6430 s
+   PASS  clocks       21 of 21 items passed, 6432 s
+   PASS  constrained  26 of 26 items passed, 6432 s
+   PASS  sdc          31 of 31 items passed, 6435 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS solleret_l2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top is signed off on the layout of flow d9affdc.
