@@ -117,8 +117,13 @@ set eco_hold_margin_ps 4
 # capture clocks the port registers through the test clock's mux: on the top of 7ef6583
 # sign-off read cu3_req_addr[6] at +1.6 ps in function and -2.8 ps in capture at FF, and
 # cu0_req_data[22] at +2.4 ps in the flow and -2.2 ps in capture. 34 port paths held under 8 ps.
+# The top of ce15d78, repaired to 8 ps in all, read four port paths below 0 in capture at FF in
+# its whole run: cu0_req_addr[25] at -8.4 ps (-3.1 ps in function), cu1_req_data[51] at -5.0 ps,
+# cu1_req_data[6] at -3.9 ps and cu1_req_op[0] at -3.2 ps. Flow function and sign-off capture
+# then differ by 16.4 ps or more on one path. The ports' margin is 17 ps, 21 ps in all, which
+# leaves that path about 4 ps in sign-off.
 set eco_port_hold_ports {cu* mem*}
-set eco_port_hold_margin_ps 4
+set eco_port_hold_margin_ps 17
 # Hold ends that sign-off reads far below the flow get a margin of their own in the ECO, on top of
 # the 4 ps. The whole run of 6faecb9 read u_release.rel_ack[46] at -0.5 ps at FF in every mode,
 # where the flow read +16.3 ps: in sign-off the capture clock reached the register 9.5 ps later,
@@ -135,10 +140,9 @@ set eco_endpoint_hold_margins {
 # the flow reads +14.2 and +16.5 ps. Sign-off's extraction gives their wires about a fifth less
 # capacitance (15.9 fF against 20.1 fF after cu4_req_data[53]'s buffer), so the data arrive
 # sooner. Their margins at FF, 27 and 19 ps, add about 13 and 6 ps at SS.
+# The three margins of 12 ps now lie under the ports' margin of 17 ps and are dropped, since a
+# margin on a path ranks above the ports' margin and would lower theirs.
 set eco_port_endpoint_hold_margins {
-  {cu4_req_mask[0]}  {u_port4.pin_mask[0]$_DFF_P_/D}  12
-  {cu2_req_addr[31]} {u_port2.pin_addr[31]$_DFF_P_/D} 12
-  {cu4_req_op[1]}    {u_port4.pin_op[1]$_DFF_P_/D}    12
   {cu4_req_data[53]} {u_port4.pin_data[53]$_DFF_P_/D} 27
   {cu3_req_op[3]}    {u_port3.pin_op[3]$_DFF_P_/D}    19
 }
