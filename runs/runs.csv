@@ -39,3 +39,4 @@ ir_482b555,l2_bank,e56f4f0,sign-off power ir slack grid routing drc with macros 
 signoff_ce15d78,solleret_l2,e56f4f0,bank whole sign-off PASS; top whole sign-off stopped once slack failed hold at cu0_req_addr[25] by 8.4 ps; summed IR 1.88% and 2.08%,19.7,0.0,-8.4,,0 router,,runs/solleret_l2/grid_ce15d78.rst
 signoff_d9affdc,solleret_l2,e56f4f0,whole sign-off; 28 passed; every design check passes; clocks and record fail only on stale pending rows,22.1,0.0,4.3,,0 router; deck passed,12015,runs/solleret_l2/signoff_d9affdc.rst
 signoff_23e5a01,solleret_l2,e56f4f0,whole sign-off PASS; 29 passed,22.1,0.0,4.3,,0 router; deck passed,12015,runs/solleret_l2/signoff_d9affdc.rst
+slack_35b0cf6,solleret_l2,e56f4f0,sign-off slack PASS 54 of 54 and power ir PASS on the combined IR trial with port hold repaired to 21 ps; summed IR 1.88% and 2.08%,15.8,0.0,2.4,,0 router,,runs/solleret_l2/grid_ce15d78.rst

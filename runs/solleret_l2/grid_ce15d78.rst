@@ -138,3 +138,61 @@ below the flow, since its extraction gives their wires less capacitance (the med
 capture port ends is 1.8 ps, the extremes -8.8 and +21.5 ps). In the flow, 12 port ends read under
 8 ps in capture at FF, 26 under 12 ps and 57 under 16 ps. Repairing the port ends in capture as
 well, to about 12 ps, would pad about 26 ends; that was not run.
+
+Port hold repair of 35b0cf6
+---------------------------
+
+35b0cf6 raises the ECO's hold margin on paths from the compute and memory ports from 4 ps to
+17 ps, on top of the ECO's 4 ps, and drops the three path margins of 12 ps that now lie under it.
+``make solleret_l2 THREADS=8`` reran every top stage; the bank's layout and GDS stayed the same
+bytes (final DEF 54a8b373537517a2, GDS 055b6be1c5078a0e).
+
+Flow's final report: setup +19.7 ps at SS, hold +4.4 ps at FF, 0 router violations, 63 ECO cells
+(37 on ce15d78), 6,238 hold buffers, 4.08% of cell area. Top final DEF d787083c11d9cb30.
+
+``signoff run signoff/solleret_l2.toml -j 12 --only slack,clocks`` and ``-j 4 --only power,ir``,
+each with its own ``--out``, started at 14:55 and 14:59 UTC on 2026-12-24:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 918 s
+   PASS  ir           2 of 2 items passed, 858 s
+   figures: power_mw=580.8
+
+Worst slack of each mode, from the slack run's reports (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at FF
+     - Worst hold end
+   * - func
+     - +15.8
+     - +3.3
+     - u_port3.u_ingress.entry[134]
+   * - capture
+     - +110.7
+     - +2.4
+     - u_port1.pin_addr[9] from cu1_req_addr[9]
+   * - shift
+     - +110.7
+     - +3.3
+     - u_port3.u_ingress.entry[134]
+
+The four port paths that failed on ce15d78 no longer appear among the worst of capture at FF.
+
+``checks/run_checks.sh ir`` on this top's power and ir run, the bank's whole run of ce15d78 and the
+shift runs of ce15d78:
+
+.. code-block:: text
+
+   MEASURE ir_sum_func_VDD_pct 1.878 % PASS (limit at most 2.4 %: top cells 1.878; partition cells 1.698, top at the partition 1.418 + partition 0.280)
+   MEASURE ir_sum_func_VSS_pct 2.081 % PASS (limit at most 2.4 %: top cells 1.672; partition cells 2.081, top at the partition 1.622 + partition 0.459)
+   MEASURE ir_sum_shift_VDD_pct 0.565 % PASS (limit at most 2.4 %: top cells 0.565; partition cells 0.042, top at the partition 0.006 + partition 0.036)
+   MEASURE ir_sum_shift_VSS_pct 0.396 % PASS (limit at most 2.4 %: top cells 0.396; partition cells 0.059, top at the partition 0.007 + partition 0.052)
+
+The shift runs are those of ce15d78's top, whose layout differs from this one by 26 ECO cells.
+A whole run of 35b0cf6 has not been made: drc, lvs, routing, electrical, the audits and the rest
+did not run on this layout.
