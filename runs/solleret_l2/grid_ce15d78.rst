@@ -196,3 +196,27 @@ shift runs of ce15d78:
 The shift runs are those of ce15d78's top, whose layout differs from this one by 26 ECO cells.
 A whole run of 35b0cf6 has not been made: drc, lvs, routing, electrical, the audits and the rest
 did not run on this layout.
+
+Own checks on 35b0cf6:
+
+* ``make checks`` with this top's power and ir run: every layout check of both levels passes (top
+  SLVT 7.61%, hold buffers 4.28% of cell area, channels 11.994 um, 32 chains within 0.11%; bank
+  SLVT 5.81%, hold buffers 1.11%, utilization 52.85%), and the four summed IR figures above pass.
+* ``make flat-timing THREADS=4`` misses in one session, capture at SS, by 8.8 ps:
+
+.. code-block:: text
+
+   MEASURE solleret_l2_flat_func_ss_setup_wns_ps 16.7 ps PASS (limit 0 ps)
+   MEASURE solleret_l2_flat_func_ff_hold_wns_ps 4.4 ps PASS (limit 0 ps)
+   MEASURE solleret_l2_flat_shift_ff_hold_wns_ps 8.1 ps PASS (limit 0 ps)
+   MEASURE solleret_l2_flat_capture_ss_setup_wns_ps -8.8 ps FAIL (limit 0 ps)
+   NOTE solleret_l2_flat_capture_ss_setup_wns_ps: scan_en to u_bank0/u_miss_table.valid[14]$_SDFFE_PP0P_/SE
+   MEASURE solleret_l2_flat_capture_ff_hold_wns_ps 4.4 ps PASS (limit 0 ps)
+
+Eleven ends miss, all scan enables of u_bank0's miss-table registers. From the port, scan_en
+takes 1,213 ps to the SE pin at SS: 560 ps in seven buffers of the top's tree, then 575 ps in
+eight buffers and inverters of the bank's own, with slews up to 128 ps. Sign-off's slack does not
+see the path, since it times the bank by its Liberty view. The layout of d9affdc meets the same
+session. The bank of 482b555 moved the miss-table halves under the top's M7 landings, and its
+scan_en tree grew with them; that tree, or the bank's scan_en budget, needs work before the trial
+is taken.
