@@ -156,8 +156,14 @@ each with its own ``--out``, started at 14:55 and 14:59 UTC on 2026-12-24:
 .. code-block:: text
 
    PASS  slack        54 of 54 items passed, 918 s
+   FAIL  clocks       21 of 23 items passed, 5834 s
+           fail pending/port_skew/shift/SS/tclk: nothing fails under the pending row solleret_l2:clocks:port_skew/shift/SS/tclk: remove the row
+           fail pending/port_skew/capture/*/tclk: nothing fails under the pending row solleret_l2:clocks:port_skew/capture/*/tclk: remove the row
    PASS  ir           2 of 2 items passed, 858 s
    figures: power_mw=580.8
+
+Every clock item passes. clocks fails only on two pending rows that the trial's branch still
+holds from 7caeacd; the main line removed them in 23e5a01.
 
 Worst slack of each mode, from the slack run's reports (ps):
 
