@@ -190,9 +190,10 @@ The constraints of a chip-level timing run need these instances of the top. Each
 Power
 =====
 
-The block takes its supply from bumps on a 50 um pitch over its whole area, in rows that alternate
-between VDD and VSS, about 36 bumps a rail. M8 and M9 carry only power, and M9 straps under each bump
-row are as wide as a bump pad. The static IR budget is 2.4% per rail at each mode's peak power, which
+The block takes its supply from 49 VDD and 49 VSS bumps on a 50 um pitch over its whole area, in a
+checkerboard: the nets alternate along every row and every column, from VDD at the south-west
+corner. M8 and M9 carry only power. Six M9 straps span each bump column's 25 um pads, VDD and VSS
+alternating, and each bump feeds its own net's straps under its pad. The static IR budget is 2.4% per rail at each mode's peak power, which
 is 3% at 1.25 times peak. The top takes 2.0% of it and each partition 0.4%. The locked partition
 limit of 2.4% is this whole budget. The project's summed-IR check holds a partition's cells to it
 with the top's drop at the partition added, and the top's own cells with the top's drop alone. The peak in shift comes with every clock gate open and the macros idle.
@@ -208,4 +209,5 @@ What integration supplies
 * ``test_mode`` and ``scan_en`` at 0 in function.
 * An APB master on ``pclk``.
 * A tester that aligns its shift bursts to ``scan_phase`` and resets both domains after test.
-* Bumps over the whole block on a 50 um pitch, VDD and VSS rows alternating.
+* Bumps over the whole block on a 50 um pitch, VDD and VSS in a checkerboard with VDD at the
+  south-west corner.

@@ -1414,13 +1414,18 @@ Power grid and IR drop
 Grid
 ----
 
-Bumps stand on a 50 um pitch over the whole die, in north-south lines that alternate between VDD
-and VSS. On the 702.00 x 351.00 um die, 14 lines of 7 bumps give 49 VDD and 49 VSS bumps. The
-top grid uses M8 and M9 for power only. M9 straps run under the bump lines and are as wide as a
-bump pad, and each bump feeds the straps under its pad. M8 straps cross them. The top grid joins every partition's M6 pins through M7,
-and M7 lands on every partition M6 strap at a pitch of 12 um or less. The partition grid has M1
-rails under M2 rails, M5 straps in pairs of 0.216 um every 2.7 um, and M6 straps in pairs of
-0.576 um every 2.7 um, with its pins on M6. The M6 pairs take 1.25 um in 2.7 um and leave the rest of
+Bumps stand on a 50 um pitch over the whole die in a checkerboard: VDD and VSS alternate along
+every row and every column, from VDD at the south-west corner. On the 702.00 x 351.00 um die, 14
+columns of 7 bumps give 49 VDD and 49 VSS bumps. The top grid uses M8 and M9 for power only. Under
+each bump column six M9 straps of 1.96 um at 4.0 um span the 25 um pad, VDD and VSS alternating, and
+each bump feeds its own net's three straps under its pad. Every column so carries both nets, and no
+point of the die lies more than 25 um of M8 from a column of either net. M8 straps cross them. The
+top grid joins every partition's M6 pins through M7, and M7 lands on every partition M6 strap at a
+pitch of 12 um or less. The partition grid has M1 rails under M2 rails, M5 straps in pairs of
+0.216 um every 2.7 um, and M6 straps in pairs of 0.576 um every 2.7 um, with its pins on M6. Every
+fourth M5 pair stands centred under one of the top's M7 pairs, so a landing's current goes straight
+down to M5. The tag and miss-table macros, whose current density is 40 to 62 W/mm2, stand centred
+under an M7 pair. The M6 pairs take 1.25 um in 2.7 um and leave the rest of
 M6 to the top's wires. The kit allows M6 no wider than 0.64 um.
 
 IR budget

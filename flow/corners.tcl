@@ -62,6 +62,26 @@ proc time_scan_paths {} {
   if {[info exists scan_enable_capture_time] && $scan_enable_capture_time && $time_left > $core_period} {
     set_max_delay $time_left -from [get_ports scan_en]
   }
+  # A partition's view is written in function, where scan_en is held, so its scan_en pin has no
+  # check. The bound above reaches it as a clockless end, with time_left counted from the clock
+  # edge while the port's time starts at the registers' mean arrival, so it leaves the tree about
+  # time_left less that latency. The partition's constraints give the tree a smaller share of
+  # capture's time from the top's port (scan_enable_tree in its environment). A level's settings
+  # name the pins and the share, and the pins are bounded to the port's time plus the share at
+  # the slow corner. -ignore_clock_latency would not serve: the port's time holds its reference
+  # register's latency all the same.
+  global partition_scan_enable_pins partition_scan_enable_tree
+  if {[info exists partition_scan_enable_pins]} {
+    set partition_pins [get_pins -quiet $partition_scan_enable_pins]
+    if {[llength $partition_pins] == 0} {
+      fail "no partition scan_en pin ($partition_scan_enable_pins)"
+    }
+    set port_time [expr {[mean_clock_arrival clk slow] + $late_budget}]
+    set_max_delay [expr {$port_time + $partition_scan_enable_tree}] \
+      -from [get_ports scan_en] -to $partition_pins
+    puts [format "partition_scan_enable: %d pins within %.1f ps of the port's %.1f ps" \
+      [llength $partition_pins] $partition_scan_enable_tree $port_time]
+  }
   # The functional constraints bound paths from the core clock into the APB domain by one core
   # period without clock latency, and scan_en, clocked here by clk, would take that bound to the
   # APB registers with the tree's whole latency charged to it. In capture those registers run on

@@ -24,8 +24,9 @@ if {[file exists $flow_dir/$level/pdn.tcl]} {
     lappend rail_layers $pdn_rail_cap_layer
   }
   foreach strap $pdn_straps {
-    lassign $strap layer width spacing pitch offset
-    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+    lassign $strap layer width spacing pitch offset first_net
+    set order [expr {$first_net eq "" ? {} : [list -starts_with $first_net]}]
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset {*}$order
   }
 
   # Via arrays that the kit's rules need spaced wider than pdngen's default

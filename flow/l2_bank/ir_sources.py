@@ -5,7 +5,9 @@ The top feeds each partition only through its M7 straps, which cross every M6 st
 partition. The partition's own IR run therefore takes its sources at those crossings, and not
 along the whole M6 pin. The M7 positions come from the top's settings (the grid is laid out from
 each partition's west edge, so every copy sees the same landings); the M6 straps come from the
-bank's routed DEF. A mirrored copy (MX) flips y only, so the landings hold for all eight.
+bank's routed DEF. A mirrored copy (MX) flips y only, so the landings hold for all eight. The
+bank's grid and floorplan put its M5 pairs and densest macros under the M7 pairs that its own
+settings assume, so the script stops if the top's settings lay them elsewhere.
 
 Usage, from the project's root: flow/l2_bank/ir_sources.py [DEF] [OUTPUT]
 """
@@ -89,7 +91,13 @@ def main():
         TOP_SETTINGS, ["m7_pair_pitch", "m7_offset", "m7_strap_width", "m7_strap_space"]))
     if pitch > MAX_LANDING_PITCH_UM:
         sys.exit(f"ir_sources: the top's M7 pair pitch of {pitch} um exceeds {MAX_LANDING_PITCH_UM} um")
-    (strap_layer,) = tcl_settings(BANK_SETTINGS, ["pdn_pin_layer"])
+    (strap_layer, bank_pitch, bank_first_pair) = tcl_settings(
+        BANK_SETTINGS, ["pdn_pin_layer", "top_m7_pair_pitch", "top_m7_first_pair"])
+    # The bank's M5 pairs and its densest macros stand under the M7 pairs that its settings assume.
+    top_first_pair = offset + (width + space) / 2
+    if abs(float(bank_pitch) - pitch) > 1e-6 or abs(float(bank_first_pair) - top_first_pair) > 1e-6:
+        sys.exit(f"ir_sources: {BANK_SETTINGS} takes the M7 pairs every {bank_pitch} um from {bank_first_pair} um, "
+                 f"and {TOP_SETTINGS} lays them every {pitch:g} um from {top_first_pair:g} um")
     die_width, straps = read_def_straps(def_path, strap_layer)
     columns = landing_columns(die_width, pitch, offset, width, space)
 

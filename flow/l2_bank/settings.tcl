@@ -51,8 +51,22 @@ set m6_pair_pitch  2.7
 set m6_pair_span   [expr {2 * $m6_strap_width + $m6_strap_space}]
 set m6_offset [format %.3f [expr {($core_height - $m6_pair_span \
   - floor(($core_height - $m6_pair_span) / $m6_pair_pitch) * $m6_pair_pitch) / 2}]]
+# The top's M7 pairs stand every 10.8 um from the partition's west edge, VDD 2.7 um in and VSS
+# 0.384 um east of it, so the first pair is centred 2.892 um in. ir_sources.py stops if the top's
+# settings say otherwise. Every fourth M5 pair stands centred under an M7 pair, VDD under VDD, and
+# a landing's current then goes straight down to M5. On the first grid (M5 VDD straps 0.8 um
+# from the VDD landings) a miss-table half, at 62 W/mm2 the densest load, took 6.3 mV of its
+# 9.7 mV from the M5 and M6 between the last landing and the macro.
+set top_m7_pair_pitch 10.8
+set top_m7_first_pair 2.892
+set m5_strap_width 0.216
+set m5_strap_space 0.072
+set m5_pair_pitch  2.7
+set m5_offset [format %.3f [expr {$top_m7_first_pair - $core_margin_x - ($m5_strap_width + $m5_strap_space) / 2}]]
+# Each entry: layer, width, spacing, pitch, offset to the first strap's centre from the core's
+# west edge, and optionally the net that comes first.
 set pdn_straps [list \
-  {M5 0.216 0.072 2.7 0.300} \
+  [list M5 $m5_strap_width $m5_strap_space $m5_pair_pitch $m5_offset POWER] \
   [list M6 $m6_strap_width $m6_strap_space $m6_pair_pitch $m6_offset]]
 set pdn_pin_layer M6
 

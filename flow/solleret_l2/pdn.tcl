@@ -1,4 +1,4 @@
-# Top power grid. M9 straps run north-south under the bump lines, M8 straps cross them, and M7
+# Top power grid. M9 straps run north-south under the bump columns, M8 straps cross them, and M7
 # straps carry the supply down: onto every partition's M6 straps, and onto the M1 rails of the
 # channels and strips.
 
@@ -29,15 +29,14 @@ add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -spacing $m8_strap_spa
   -pitch $m8_pair_pitch -offset [expr {$m8_pair_pitch / 2 - $m8_strap_width}] -extend_to_boundary
 add_pdn_connect -grid top -layers {M7 M8}
 
-# M9 under the bump lines, VDD under the even lines and VSS under the odd ones. Each call lays
-# one strap of every pad of one net, the pads of a net being two bump pitches apart; an offset
-# is to a strap's centre, from the core's edge.
-set lines_per_net [expr {($bump_columns + 1) / [llength $bump_nets]}]
-foreach net $bump_nets line {0 1} {
-  foreach centre [m9_strap_centres $line] {
+# M9 under the bump columns. Every column holds both nets' straps, VDD and VSS alternating, at
+# the same places under every column. Each call lays one strap of every column; an offset is to a
+# strap's centre, from the core's edge.
+foreach net $bump_nets {
+  foreach centre [m9_strap_centres 0 $net] {
     add_pdn_stripe -grid top -layer M9 -nets $net -width $m9_strap_width \
-      -pitch [expr {[llength $bump_nets] * $bump_pitch}] -offset [expr {$centre - $core_x}] \
-      -number_of_straps $lines_per_net -extend_to_boundary
+      -pitch $bump_pitch -offset [expr {$centre - $core_x}] \
+      -number_of_straps $bump_columns -extend_to_boundary
   }
 }
 # The kit's rules want the M8 to M9 cuts wider apart than the grid builder's default.

@@ -117,8 +117,13 @@ set eco_hold_margin_ps 4
 # capture clocks the port registers through the test clock's mux: on the top of 7ef6583
 # sign-off read cu3_req_addr[6] at +1.6 ps in function and -2.8 ps in capture at FF, and
 # cu0_req_data[22] at +2.4 ps in the flow and -2.2 ps in capture. 34 port paths held under 8 ps.
+# The top of ce15d78, repaired to 8 ps in all, read four port paths below 0 in capture at FF in
+# its whole run: cu0_req_addr[25] at -8.4 ps (-3.1 ps in function), cu1_req_data[51] at -5.0 ps,
+# cu1_req_data[6] at -3.9 ps and cu1_req_op[0] at -3.2 ps. Flow function and sign-off capture
+# then differ by 16.4 ps or more on one path. The ports' margin is 17 ps, 21 ps in all, which
+# leaves that path about 4 ps in sign-off.
 set eco_port_hold_ports {cu* mem*}
-set eco_port_hold_margin_ps 4
+set eco_port_hold_margin_ps 17
 # Hold ends that sign-off reads far below the flow get a margin of their own in the ECO, on top of
 # the 4 ps. The whole run of 6faecb9 read u_release.rel_ack[46] at -0.5 ps at FF in every mode,
 # where the flow read +16.3 ps: in sign-off the capture clock reached the register 9.5 ps later,
@@ -135,10 +140,9 @@ set eco_endpoint_hold_margins {
 # the flow reads +14.2 and +16.5 ps. Sign-off's extraction gives their wires about a fifth less
 # capacitance (15.9 fF against 20.1 fF after cu4_req_data[53]'s buffer), so the data arrive
 # sooner. Their margins at FF, 27 and 19 ps, add about 13 and 6 ps at SS.
+# The three margins of 12 ps now lie under the ports' margin of 17 ps and are dropped, since a
+# margin on a path ranks above the ports' margin and would lower theirs.
 set eco_port_endpoint_hold_margins {
-  {cu4_req_mask[0]}  {u_port4.pin_mask[0]$_DFF_P_/D}  12
-  {cu2_req_addr[31]} {u_port2.pin_addr[31]$_DFF_P_/D} 12
-  {cu4_req_op[1]}    {u_port4.pin_op[1]$_DFF_P_/D}    12
   {cu4_req_data[53]} {u_port4.pin_data[53]$_DFF_P_/D} 27
   {cu3_req_op[3]}    {u_port3.pin_op[3]$_DFF_P_/D}    19
 }
@@ -191,11 +195,18 @@ set pin_pitch_tracks 4
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_reach 25.0
 
-# Power grid. Bumps stand on a 50 um pitch over the die in north-south lines, centred on the die,
-# VDD and VSS lines alternating from VDD in the west. A bump pad is taken as 25 um, half the
-# pitch. Under each line six M9 straps of 1.8 um at 4.64 um fill the pad's width. The grid
-# builder drops a strap of the same net closer than about 2 um to the last one, and 1.8 um stays
-# under the kit's width for double cuts.
+# Power grid. Bumps stand on a 50 um pitch over the die, centred on it, in a checkerboard: VDD
+# and VSS alternate along every row and every column, from VDD at the south-west corner. Every
+# bump column then carries both nets, and no point of the die is more than 25 um east or west of
+# a column. With VDD and VSS in alternate whole columns (whole run of 7caeacd), a partition under
+# a column of one net dropped about 0.8% on that net and 1.9% on the other, whose current crossed
+# up to 50 um of M8. With the checkerboard the partitions drop 1.42% on VDD and 1.63% on VSS at
+# most (runs/solleret_l2/ir_checker.rst).
+# A bump pad is taken as 25 um, half the pitch. Under each column six M9 straps fill the pad's
+# width, VDD and VSS alternating, and each pad feeds only its own net's three. The kit's rules
+# allow M9 up to 2.0 um wide. The grid builder drops a strap closer than about 2 um to a strap of
+# the other net: it dropped them at 2.0 um apart and kept them at 2.04 um. So the straps are
+# 1.96 um wide at 4.0 um.
 set bump_pitch      50.0
 set bump_pad        25.0
 set bump_columns    [expr {int($die_width / $bump_pitch)}]
@@ -203,18 +214,30 @@ set bump_rows       [expr {int($die_height / $bump_pitch)}]
 set first_bump_x    [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
 set first_bump_y    [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
 set bump_nets       {VDD VSS}
-set m9_strap_width  1.8
-set m9_strap_pitch  4.64
+set m9_strap_width  1.96
+set m9_strap_pitch  4.0
+# As many straps as fit under a pad, in whole VDD and VSS pairs
 set m9_straps_per_pad [expr {int(($bump_pad - $m9_strap_width) / $m9_strap_pitch + 1e-9) + 1}]
+set m9_straps_per_pad [expr {$m9_straps_per_pad - $m9_straps_per_pad % [llength $bump_nets]}]
 
-# Centres of the M9 straps under the pads of bump line (column) number line, in um from the
-# die's west edge. The grid and the bumps' source points both take them from here.
-proc m9_strap_centres {line} {
-  global first_bump_x bump_pitch bump_pad m9_strap_width m9_strap_pitch m9_straps_per_pad
+# Net of the bump in column column and row row, counted from the die's south-west corner
+proc bump_net {column row} {
+  global bump_nets
+  return [lindex $bump_nets [expr {($column + $row) % [llength $bump_nets]}]]
+}
+
+# Centres of the M9 straps of net under the pads of bump column column, in um from the die's
+# west edge. The straps are centred on the column, and the first, in the west, is VDD. The grid
+# and the bumps' source points both take them from here.
+proc m9_strap_centres {column net} {
+  global first_bump_x bump_pitch bump_nets m9_strap_pitch m9_straps_per_pad
+  set column_x [expr {$first_bump_x + $column * $bump_pitch}]
+  set first [expr {$column_x - ($m9_straps_per_pad - 1) * $m9_strap_pitch / 2}]
   set centres {}
-  set first [expr {$first_bump_x + $line * $bump_pitch - $bump_pad / 2 + $m9_strap_width / 2}]
   for {set strap 0} {$strap < $m9_straps_per_pad} {incr strap} {
-    lappend centres [expr {$first + $strap * $m9_strap_pitch}]
+    if {[lindex $bump_nets [expr {$strap % [llength $bump_nets]}]] eq $net} {
+      lappend centres [expr {$first + $strap * $m9_strap_pitch}]
+    }
   }
   return $centres
 }
@@ -290,6 +313,15 @@ set hold_margin_ps 3
 # path, and repair spent itself on its tree (runs/solleret_l2/timing_7d557a2.rst). The flow
 # therefore times it with the time that capture gives it.
 set scan_enable_capture_time 1
+
+# Each bank's capture constraints give the top's scan_en tree 400 ps from the top's port to the
+# bank's scan_en pin, and leave the bank the rest. The bank's view has no check at that pin, and
+# the bound of 1,400 ps above left the tree about 650 ps to it: on 35b0cf6 it reached u_bank0's
+# pin about 560 ps after the port, and flat timing missed setup in capture at SS by 8.8 ps at
+# u_bank0's miss table (runs/solleret_l2/grid_ce15d78.rst). The flow bounds it to the bank's
+# figure (time_scan_paths).
+set partition_scan_enable_pins {u_bank*/scan_en}
+set partition_scan_enable_tree 400
 
 # Scan: 32 chains, each through one bank segment and one piece of the top's own flops
 set scan_chains 32
