@@ -7,10 +7,11 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/eco_steps.tcl
 
 read_clocked_stage 10_eco_test
-time_scan_paths
 foreach corner $corners {
   read_spef -corner $corner $build_dir/10_eco_test.spef
 }
+# On the extracted wires, for the registers' mean clock arrival (route_global.tcl says why)
+time_scan_paths
 
 # A margin on setup leaves room for sign-off's own extraction (the level's settings give it).
 set setup_goal [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]

@@ -5,7 +5,6 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
 
 read_clocked_stage 7_cts
-time_scan_paths
 
 # Every routing layer gives up a quarter of its tracks to what the detailed router needs around
 # pins and vias, as in the kit's own flow. Judged at global route on the bank's first routes:
@@ -32,6 +31,10 @@ proc route_all_nets {report} {
 set report_dir $build_dir/reports
 set first_overflow [route_all_nets $report_dir/congestion_first.rpt]
 estimate_parasitics -global_routing
+# The scan paths take the registers' mean clock arrival on routed wires. Before any estimate the
+# tree had no wire delay: on e021cc9 the mean read 480 ps there against 765 ps routed, and the
+# bound on the partitions' scan_en pins left their tree 115 ps where the partition gives 400.
+time_scan_paths
 report_stage 8_route_global_first [list route_overflow $first_overflow]
 
 # Repair on the routed wires, then the routes again for the nets that repair touched. A level
