@@ -313,14 +313,18 @@ solleret_l2-early: build/solleret_l2/6_place_detail.odb
 .PHONY: signoff
 
 SIGNOFF_LEVELS := l2_bank solleret_l2
+# Cores for the sign-off runs, and --record where a release run writes its figures to
+# runs/signoff.csv (make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_RECORD=--record).
+SIGNOFF_JOBS   ?= $(THREADS)
+SIGNOFF_RECORD ?=
 
 # A level that fails to build is still judged, so that the others' runs go on.
 signoff:
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) $$level || status=1; \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; \
-	  signoff run signoff/$${level}_shift.toml -j $(THREADS) --only power,ir \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$$level || status=1; \
+	  signoff run signoff/$${level}_shift.toml -j $(SIGNOFF_JOBS) --only power,ir \
 	    --out build/signoff/$${level}_shift || status=1; \
 	done; \
 	$(MAKE) checks || status=1; \
