@@ -150,7 +150,9 @@ that the run exists or is scheduled but has not yet been seen to pass on the des
        with sources under each pad. M7 lands on every partition M6 strap at 12 um pitch or less, and
        the partition's IR run takes its sources at those landings.
      - Sign-off IR at each level in function and shift, and the project's summed-IR script.
-     - open: the bank's functional drop is 1.39% at its M7 landings (sign-off of 7ac4c8e), within
+     - closed: the summed drop is 2.394% (VDD) and 2.082% (VSS) in function and 0.608% and 0.403% in shift on
+       the release run of 0c4eda7, layout 8a035da (``runs/solleret_l2/signoff_8a035da.rst``). Before
+       that: the bank's functional drop is 1.39% at its M7 landings (sign-off of 7ac4c8e), within
        the locked 2.4% but over its planned share of 0.4%. The whole run of 35cfb40 read the top's
        functional drop at 4.47% and 6.11%, traced to a channel's rails 10 um from its only M7 pair;
        with two pairs in each channel (6da0bb5) the whole run of 7caeacd reads 2.08% and 2.02%, and
@@ -158,8 +160,8 @@ that the run exists or is scheduled but has not yet been seen to pass on the des
        top's share is the bump-to-partition drop at 2.4 W/mm2, above the plan's 1.2 to 1.5
        (``runs/solleret_l2/ir_6da0bb5.rst``, ``runs/solleret_l2/signoff_7caeacd.rst``). On d9affdc
        the sum is 3.31% and 3.35%. Bumps in a checkerboard with the bank's small macros under the
-       landings meet it at 1.88% and 2.08% (``runs/solleret_l2/grid_ce15d78.rst``); that top is
-       not yet closed on port hold.
+       landings meet it at 1.88% and 2.08% (``runs/solleret_l2/grid_ce15d78.rst``), and 8a035da
+       closes that top's port hold and the banks' scan_en tree.
    * - DR-13
      - Queue head to arbiter, grant and pop must close in 943 ps, about 350 um of wire each way at
        SS. With the queues over the ports and the arbiters by the far banks, the loop misses by 90 to

@@ -40,3 +40,5 @@ signoff_ce15d78,solleret_l2,e56f4f0,bank whole sign-off PASS; top whole sign-off
 signoff_d9affdc,solleret_l2,e56f4f0,whole sign-off; 28 passed; every design check passes; clocks and record fail only on stale pending rows,22.1,0.0,4.3,,0 router; deck passed,12015,runs/solleret_l2/signoff_d9affdc.rst
 signoff_23e5a01,solleret_l2,e56f4f0,whole sign-off PASS; 29 passed,22.1,0.0,4.3,,0 router; deck passed,12015,runs/solleret_l2/signoff_d9affdc.rst
 slack_35b0cf6,solleret_l2,e56f4f0,sign-off slack PASS 54 of 54 and power ir PASS on the combined IR trial with port hold repaired to 21 ps; summed IR 1.88% and 2.08%,15.8,0.0,2.4,,0 router,,runs/solleret_l2/grid_ce15d78.rst
+release_0c4eda7,l2_bank,e56f4f0,release run from an empty build; whole sign-off PASS; 27 passed,34.5,0.0,11.2,,0 router,3812.7,runs/solleret_l2/signoff_8a035da.rst
+release_0c4eda7,solleret_l2,e56f4f0,release run from an empty build; whole sign-off PASS; 29 passed; summed IR 2.394% and 2.082%; flat timing met,11.6,0.0,3.5,,0 router; deck passed,11910,runs/solleret_l2/signoff_8a035da.rst
