@@ -184,7 +184,9 @@ Summed IR drop, from ``make checks`` in the release run:
    MEASURE ir_sum_shift_VDD_pct 0.608 % PASS (limit at most 2.4 %: top cells 0.608; partition cells 0.042, top at the partition 0.006 + partition 0.036)
    MEASURE ir_sum_shift_VSS_pct 0.403 % PASS (limit at most 2.4 %: top cells 0.403; partition cells 0.059, top at the partition 0.007 + partition 0.052)
 
-The functional VDD sum is the top's own cluster, 0.04 mV inside the limit. The partitions' cells
+The functional VDD sum is the top's own cluster, 0.04 mV inside the limit. Eleven clock buffers of
+the core clock's tree stand within 139 to 159 um in x and above 336 um in y: levels 14 to 23 of one
+branch of ``_09855_`` and one leaf, so every one of them switches each cycle. The partitions' cells
 sum 1.70% and 2.08%.
 
 Flat timing in the release run reads the same twelve figures as the working build above, every one
