@@ -34,7 +34,9 @@ Compute units
 =============
 
 A compute unit holds ``req_valid`` and the request steady until ``req_ready`` takes it, and it must
-take every answer in time, since a port whose answers are not taken stops taking requests. Answers
+take every answer in time, since a port whose answers are not taken stops taking requests. While
+a port's answer waits at the head of a bank's response queue, that bank's answers to every other
+port wait too, so an untaken answer stalls every unit that uses that bank. Answers
 come back out of order, so a unit that needs to tell them apart keeps its ``req_id`` values unique
 among its outstanding requests. A RELEASE answers once every bank has performed all of that unit's
 earlier writes and atomics, which is the kernel-end release that the L1s rely on.
@@ -80,7 +82,8 @@ links are budgeted at 380 ps of input and output delay, the APB at 5 ns, and the
 Both resets are asynchronous and active low, and each is synchronized inside. Every flop resets
 synchronously, so each clock must run while its reset is low. Hold ``rst_n`` low for at least 8
 ``clk`` cycles and ``apb_rst_n`` for at least 4 ``pclk`` cycles. After ``rst_n`` rises the banks
-clear their tags, and the ports raise ``req_ready`` about 70 cycles later. Either domain may be
+clear their tags, and the ports raise ``req_ready`` at the 73rd ``clk`` edge after ``rst_n`` rises,
+or at the 74th if the first edge comes too soon after it to see it. Either domain may be
 reset while the other runs, and 'Solleret-L2 specification' says what each reset alone does. The
 pins' ready and valid outputs fall with ``rst_n`` itself, while the logic behind them sees the reset
 two ``clk`` edges later. A transfer refused at the pins in those two edges may be taken inside, and

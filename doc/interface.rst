@@ -79,7 +79,9 @@ Each of the eight compute ports, p = 0 to 7, has these pins with the prefix ``cu
        is 0.
 
 The unit may hold ``rsp_ready`` low for as long as it likes, and the block then stops taking
-requests once its queues fill. A unit that needs to tell its answers apart keeps its ids unique
+requests once its queues fill. While a port's answer waits at the head of a bank's response queue,
+that bank's answers to every other port wait too, and once that bank's queues fill, it takes no
+request from any port. A unit that needs to tell its answers apart keeps its ids unique
 among its outstanding requests.
 
 Memory link b
@@ -503,7 +505,9 @@ Resets
 When ``rst_n`` falls, every ``cu<p>_req_ready``, ``cu<p>_rsp_valid``, ``mem<b>_req_valid`` and
 ``mem<b>_rsp_ready`` falls in the same instant. They stay low while the core is in reset. After
 ``rst_n`` rises, each bank clears its tags, which takes 64 cycles, and every ``req_ready`` rises
-once every bank is ready, about 70 cycles after ``rst_n`` rises. A request offered in the first cycle
+once every bank is ready, at the 73rd ``clk`` edge after ``rst_n`` rises. Since ``rst_n`` is
+asynchronous, an edge that comes too soon after it rises may not yet see it, so every ``req_ready``
+rises at the 73rd or the 74th edge. A request offered in the first cycle
 in which ``req_ready`` is high is taken and answered normally. No answer to a request taken before
 the reset ever appears.
 

@@ -293,6 +293,11 @@ pulse a credit.
      - 4, 4
      - The partition's four scan segments.
 
+Every receiver of credits starts with none, and each sender pulses its whole count once after
+reset, one pulse a cycle: the bank sends 6 ``req_credit`` and 8 ``fill_credit`` pulses after its
+tag walk, and the top sends 6 ``rsp_credit`` and 2 ``mem_req_credit`` pulses as the bank leaves
+reset. The bank sends no answer and no link beat before those credits arrive.
+
 The partition has 417 pins. On its 142.61 um pin edge that is 0.34 um a pin.
 
 
@@ -968,8 +973,9 @@ Core reset sequence:
    random, so this walk runs after every reset (DR-06). The dirty macro needs no clearing, because
    every allocation writes its mask afresh.
 5. Each bank returns its six request credits, one a cycle.
-6. The ports raise ``req_ready`` once every bank's first credit has reached the crossbar, about 70
-   cycles after ``rst_n`` rises.
+6. The ports raise ``req_ready`` once every bank's first credit has reached the crossbar, at the
+   73rd ``clk`` edge after ``rst_n`` rises, or at the 74th if the synchronizer misses ``rst_n`` at the
+   first edge after it rises.
 
 A core reset alone loses every request in flight and the cache contents, dirty bytes included. No
 response of a request accepted before the reset ever appears. The error counts return to zero and
