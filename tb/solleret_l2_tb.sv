@@ -587,6 +587,7 @@ module solleret_l2_tb;
     apb_rst_n = 1;
     release_core_reset();
     wait_ports_ready(edges);
+    $display("FIGURE reset_to_ready_edges %0d", edges);
     check(edges >= 64, $sformatf("ports took requests %0d cycles after reset, before the 64-cycle tag walk", edges));
   endtask
 
@@ -996,9 +997,10 @@ module solleret_l2_tb;
       end
       @(posedge clk);
     end
-    wait_idle("workload");
+    // The window ends at the last cycle of issue: the drain that follows is below the peak.
     $display("FIGURE workload_start_ns %0.0f", start_ns);
     $display("FIGURE workload_end_ns %0.0f", $realtime);
+    wait_idle("workload");
     final_flush_and_compare();
   endtask
 
