@@ -37,6 +37,7 @@ module l2_tb_link
   bit     tag_busy [32];
   int     reads_outstanding;
   bit     held_valid;
+  bit     ready_draw;
   logic [114:0] held_payload;
 
   initial begin
@@ -161,9 +162,12 @@ module l2_tb_link
             $sformatf("link %0d: req_valid %0d rsp_ready %0d 50 ps after rst_n fell", LINK, req_valid, rsp_ready));
   end
 
-  // Fills of different lines return out of order; the 8 beats of one fill go back to back.
+  // Fills of different lines return out of order; the 8 beats of one fill go back to back. A partner that
+  // serves in order returns them in the order of their reads.
   function automatic int pick_fill();
     int ready_indices [$];
+    if (solleret_l2_tb.partner_in_order[LINK])
+      return (fills.size() != 0 && fills[0].ready_cycle <= cycle) ? 0 : -1;
     foreach (fills[i])
       if (fills[i].ready_cycle <= cycle)
         ready_indices.push_back(i);
@@ -178,7 +182,7 @@ module l2_tb_link
       rsp_valid <= 0;
       rsp_last <= 0;
     end else begin
-      req_ready <= !link_stall[LINK] && percent_chance(link_ready_percent);
+      ready_draw = !link_stall[LINK] && percent_chance(link_ready_percent);
       if (!delivering && !link_hold_fills[LINK]) begin
         int index;
         index = pick_fill();
@@ -189,6 +193,8 @@ module l2_tb_link
           beat = 0;
         end
       end
+      // An in-order partner with finite buffers takes no write beat while one of its fill beats waits.
+      req_ready <= ready_draw && !(solleret_l2_tb.partner_in_order[LINK] && delivering && req_valid && req_write);
       if (delivering) begin
         rsp_valid <= 1;
         rsp_data <= current.beats[beat];

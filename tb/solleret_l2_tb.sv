@@ -1356,6 +1356,64 @@ module solleret_l2_tb;
     end
   endtask
 
+  // An in-order partner that takes no write beat while one of its fill beats waits, in each bank in turn.
+  // Sixteen WRITEs of word 0 allocate eight lines in set 0 and eight in set 7, from ports 0 to 7 in turn.
+  // READs of word 4 of lines (5 i) mod 16 follow, so every READ fetches its line and half of them evict a
+  // dirty one while fills wait to be taken. Every READ must answer within a bounded time; the run stops at
+  // the first one that does not.
+  bit partner_in_order [BANKS] = '{default: 0};
+
+  task automatic stalled_partner_writebacks();
+    localparam int ANSWER_LIMIT = 3000;
+    logic [39:0] lines [16];
+    int          serials [16];
+    observed_t   observed;
+    longint      first_accept;
+    longint      last_answer;
+    int          latency;
+    int          worst_latency;
+    int          worst_span;
+
+    set_traffic(100, 100, 30, 80);
+    worst_latency = 0;
+    worst_span = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      partner_in_order[b] = 1;
+      for (int i = 0; i < 16; i++)
+        lines[i] = make_addr(directed_tag(40, 16 * b + i), i < 8 ? 0 : 7, b, 0);
+      for (int i = 0; i < 16; i++)
+        void'(send(i % PORTS, OP_WRITE, lines[i], {32'(b), 32'(i + 1)}, 8'hFF));
+      for (int i = 0; i < 16; i++)
+        serials[i] = send(i % PORTS, OP_READ, lines[(5 * i) % 16] + 40'(4 * 8), 64'd0, 8'hFF, CHECK_MODEL, 1);
+      first_accept = -1;
+      last_answer = 0;
+      for (int i = 0; i < 16; i++) begin
+        wait_response(serials[i], observed, ANSWER_LIMIT);
+        if (observed.response_cycle == 0) begin
+          fail($sformatf("stalled partner, bank %0d: READ %0d of line %0d unanswered; link: req_valid %0d req_write %0d req_ready %0d rsp_valid %0d rsp_ready %0d, %0d fills pending",
+                         b, i, (5 * i) % 16, mem_req_valid[b], mem_req_write[b], mem_req_ready[b], mem_rsp_valid[b],
+                         mem_rsp_ready[b], fills_pending[b]));
+          finish_run();
+        end
+        latency = int'(observed.response_cycle - observed.accept_cycle) - 1;
+        if (latency > worst_latency)
+          worst_latency = latency;
+        if (first_accept < 0 || observed.accept_cycle < first_accept)
+          first_accept = observed.accept_cycle;
+        if (observed.response_cycle > last_answer)
+          last_answer = observed.response_cycle;
+      end
+      $display("stalled partner, bank %0d: 16 READs answered within %0d cycles of the first READ, slowest after %0d cycles",
+               b, last_answer - first_accept, worst_latency);
+      if (int'(last_answer - first_accept) > worst_span)
+        worst_span = int'(last_answer - first_accept);
+      wait_idle("stalled partner");
+      partner_in_order[b] = 0;
+    end
+    $display("FIGURE stalled_partner_read_cycles %0d", worst_latency);
+    $display("FIGURE stalled_partner_answer_span_cycles %0d", worst_span);
+  endtask
+
   // Run: misses, evictions of dirty bytes, partial lines, read-modify-write hazards, DR-01, DR-05 and
   // streaming stores to an absent line (second review, case c)
   task automatic run_lines();
@@ -1371,6 +1429,8 @@ module solleret_l2_tb;
     int          write_index;
     int          read_index;
     longint      unstall_cycle;
+
+    stalled_partner_writebacks();
 
     set_traffic(70, 80, 4, 30);
 
