@@ -1371,6 +1371,7 @@ module solleret_l2_tb;
     longint      first_accept;
     longint      last_answer;
     int          latency;
+    int          bank_latency;
     int          worst_latency;
     int          worst_span;
 
@@ -1387,6 +1388,7 @@ module solleret_l2_tb;
         serials[i] = send(i % PORTS, OP_READ, lines[(5 * i) % 16] + 40'(4 * 8), 64'd0, 8'hFF, CHECK_MODEL, 1);
       first_accept = -1;
       last_answer = 0;
+      bank_latency = 0;
       for (int i = 0; i < 16; i++) begin
         wait_response(serials[i], observed, ANSWER_LIMIT);
         if (observed.response_cycle == 0) begin
@@ -1396,15 +1398,17 @@ module solleret_l2_tb;
           finish_run();
         end
         latency = int'(observed.response_cycle - observed.accept_cycle) - 1;
-        if (latency > worst_latency)
-          worst_latency = latency;
+        if (latency > bank_latency)
+          bank_latency = latency;
         if (first_accept < 0 || observed.accept_cycle < first_accept)
           first_accept = observed.accept_cycle;
         if (observed.response_cycle > last_answer)
           last_answer = observed.response_cycle;
       end
       $display("stalled partner, bank %0d: 16 READs answered within %0d cycles of the first READ, slowest after %0d cycles",
-               b, last_answer - first_accept, worst_latency);
+               b, last_answer - first_accept, bank_latency);
+      if (bank_latency > worst_latency)
+        worst_latency = bank_latency;
       if (int'(last_answer - first_accept) > worst_span)
         worst_span = int'(last_answer - first_accept);
       wait_idle("stalled partner");
