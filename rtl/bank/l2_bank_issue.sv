@@ -1,11 +1,12 @@
 // Choice of the slot that enters the tag stage.
-// A staged replay goes first, then a fill, a flush step and the input queue head. A WRITE, fill or allocation
-// writes the data and dirty macros three edges after its slot issues and an atomic four, and no slot reads
-// at the edge of a write: it stays empty unless it is an atomic to the same word as the atomic ahead of it,
-// which takes the forwarded word. The slot behind an atomic holds only such an atomic, and a replay, fill or
-// flush step keeps the slot behind it free for its tag write and issues only with no write outstanding. A
-// new request enters only while the free miss-table entries outnumber the new requests in the pipeline, and
-// a request that answers only while it holds a response credit.
+// A staged replay goes first, then a complete fill, a flush step and the input queue head, and no replay is
+// staged and no new store issues while a complete fill waits. A WRITE, fill or allocation writes the data
+// and dirty macros three edges after its slot issues and an atomic four, and no slot reads at the edge of a
+// write: it stays empty unless it is an atomic to the same word as the atomic ahead of it, which takes the
+// forwarded word. The slot behind an atomic holds only such an atomic, and a replay, fill or flush step
+// keeps the slot behind it free for its tag write and issues only with no write outstanding. A new request
+// enters only while the free miss-table entries outnumber the new requests in the pipeline, and a request
+// that answers only while it holds a response credit.
 module l2_bank_issue
   import l2_pkg::*;
   import l2_bank_pkg::*;
@@ -121,13 +122,16 @@ module l2_bank_issue
                        > (CREDIT_W + 1)'(want_stage && candidate_responds);
   assign new_ok      = head_valid && !hold_new && !tag_walk_busy && capacity_ok && credit_ok;
 
-  // Selection
+  // Selection. A complete fill needs a quiet cycle, and its buffer returns no fill credit until it issues.
+  // So while it waits no replay is staged and no new store issues: the slots ahead drain within three
+  // cycles, and the fill then issues behind at most the one replay already staged. The link may refuse
+  // write beats until the fill's beats are taken, so nothing that waits for the link may hold it back.
   assign select_replay = staged_valid;
   assign select_fill   = !select_replay && quiet && fill_waiting;
   assign select_walk   = !select_replay && !select_fill && quiet && walk_valid;
   assign want_stage    = candidate_valid
                       && !staged_valid
-                      && !select_fill
+                      && !fill_waiting
                       && !select_walk
                       && (!candidate_responds || rsp_credits != '0);
 
@@ -137,9 +141,9 @@ module l2_bank_issue
     else if (port_busy || tag_atomic)
       select_new = new_ok && (forwardable || gap_forwardable) && !want_stage && !fill_waiting;
     else if (tag_store)
-      select_new = new_ok;
+      select_new = new_ok && !(fill_waiting && head_store);
     else
-      select_new = new_ok && !(want_stage && head_store);
+      select_new = new_ok && !((want_stage || fill_waiting) && head_store);
   end
 
   // A staged replay issues at the next edge, so neither the slot issued now nor the tag stage's slot may
