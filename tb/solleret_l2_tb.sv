@@ -836,6 +836,54 @@ module solleret_l2_tb;
     wait_idle("atomics to different words");
   endtask
 
+  // Streams of atomics to the words of one line in same-word runs of the given lengths, every port to its
+  // own bank at once, each port's stream back to back: at least one every second cycle ('Solleret-L2
+  // interface', section 'Latency and throughput'). The operations rotate from ADD to XCHG.
+  task automatic atomic_runs(string name, int run_lengths [$]);
+    longint answers_before [PORTS];
+    longint accepted_start;
+    longint window_start;
+    longint answers;
+    real    worst_rate;
+    int     run;
+    int     left;
+    int     word;
+    worst_rate = 1.0;
+    for (int p = 0; p < PORTS; p++) begin
+      run = 0;
+      left = run_lengths[0];
+      word = 0;
+      for (int i = 0; i < 900; i++) begin
+        void'(send(p, OP_ADD + 4'(i % 9), chain_addr(p, word), random_data(), 8'hFF));
+        left--;
+        if (left == 0) begin
+          run = (run + 1) % run_lengths.size();
+          left = run_lengths[run];
+          word = (word + 1) % 8;
+        end
+      end
+    end
+    accepted_start = requests_accepted[0];
+    while (requests_accepted[0] < accepted_start + 40)
+      @(posedge clk);
+    for (int p = 0; p < PORTS; p++)
+      answers_before[p] = responses_taken[p];
+    window_start = cycle;
+    wait_cycles(1000);
+    for (int p = 0; p < PORTS; p++) begin
+      answers = responses_taken[p] - answers_before[p];
+      check(2 * answers >= cycle - window_start - 2,
+            $sformatf("%s: port %0d to bank %0d answered %0d atomics in %0d cycles, below one every second cycle", name, p,
+                      (p + 2) % BANKS, answers, cycle - window_start));
+      if (real'(answers) / real'(cycle - window_start) < worst_rate)
+        worst_rate = real'(answers) / real'(cycle - window_start);
+    end
+    $display("%s: worst port %0.3f atomics a cycle over %0d cycles from cycle %0d", name, worst_rate,
+             cycle - window_start, window_start);
+    $display("FIGURE %s_per_cycle %0.2f", name, worst_rate);
+    wait_idle(name);
+  endtask
+
   // Run: figures of latency and throughput
   task automatic run_perf();
     int        serial;
@@ -947,6 +995,9 @@ module solleret_l2_tb;
     atomic_chain_with_gaps();
     read_chain_chunks("chunk after the atomic chain with gaps");
     atomics_to_different_words();
+    atomic_runs("same_word_pair_atomics", '{2});
+    atomic_runs("atomic_run_mix", '{3, 1, 2, 1});
+    read_chain_chunks("chunk after the runs of atomics");
 
     final_flush_and_compare();
   endtask
