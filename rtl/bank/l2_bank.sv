@@ -178,6 +178,7 @@ module l2_bank
   logic                   tag_valid;
   logic [1:0]             tag_kind;
   logic [3:0]             tag_op;
+  logic                   tag_forward;
   logic [BANK_ADDR_W-1:0] tag_address;
   logic [BANK_ADDR_W-1:0] data_address;
   logic                   data_writer;
@@ -281,6 +282,7 @@ module l2_bank
     .tag_valid          (tag_valid),
     .tag_kind           (tag_kind),
     .tag_op             (tag_op),
+    .tag_forward        (tag_forward),
     .tag_address        (tag_address),
     .data_address       (data_address),
     .data_writer        (data_writer),
@@ -305,6 +307,7 @@ module l2_bank
     .tag_valid       (tag_valid),
     .tag_kind        (tag_kind),
     .tag_op          (tag_op),
+    .tag_forward     (tag_forward),
     .tag_address     (tag_address),
     .data_address    (data_address),
     .data_writer     (data_writer),

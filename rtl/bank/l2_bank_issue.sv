@@ -3,7 +3,8 @@
 // staged and no new store issues while a complete fill waits. A WRITE, fill or allocation writes the data
 // and dirty macros three edges after its slot issues and an atomic four, and no slot reads at the edge of a
 // write: it stays empty unless it is an atomic to the same word as the atomic ahead of it, which takes the
-// forwarded word. The slot behind an atomic holds only such an atomic, and a replay, fill or flush step
+// forwarded word. The slot behind an atomic holds only such an atomic, or any atomic behind a forwarded
+// one when no write lands at its read edge, and a replay, fill or flush step
 // keeps the slot behind it free for its tag write and issues only with no write outstanding. A new request
 // enters only while the free miss-table entries outnumber the new requests in the pipeline, and a request
 // that answers only while it holds a response credit.
@@ -44,6 +45,7 @@ module l2_bank_issue
   input  logic                   tag_valid,
   input  logic [1:0]             tag_kind,
   input  logic [3:0]             tag_op,
+  input  logic                   tag_forward,
   input  logic [BANK_ADDR_W-1:0] tag_address,
   input  logic [BANK_ADDR_W-1:0] data_address,
   input  logic                   data_writer,
@@ -70,6 +72,7 @@ module l2_bank_issue
   logic                quiet;
   logic                forwardable;
   logic                gap_forwardable;
+  logic                behind_forwarded;
   logic                fill_waiting;
   logic                head_store;
   logic                head_responds;
@@ -113,6 +116,11 @@ module l2_bank_issue
                         && is_atomic(head.op)
                         && {head.tag, head.set, head.word} == data_address;
 
+  // Behind a forwarded atomic, an atomic to another word may read when no write lands at its read edge. The
+  // leader's result is in the result registers when it reads, and the follower's reaches its atomic stage
+  // as the other word of its chunk and the line's dirty mask. It answers an edge after the follower.
+  assign behind_forwarded = tag_forward && !port_busy && is_atomic(head.op);
+
   // Admission of the queue head
   assign capacity_ok = op_is_release(head.op) || free_entries > (ENTRY_W + 1)'(new_in_pipe);
   // A response credit counts in the cycle in which it arrives, so an atomic, which answers a cycle after a
@@ -139,7 +147,7 @@ module l2_bank_issue
     if (select_replay || select_fill || select_walk || tag_writes || tag_write_due)
       select_new = 1'b0;
     else if (port_busy || tag_atomic)
-      select_new = new_ok && (forwardable || gap_forwardable) && !want_stage && !fill_waiting;
+      select_new = new_ok && (forwardable || gap_forwardable || behind_forwarded) && !want_stage && !fill_waiting;
     else if (tag_store)
       select_new = new_ok && !(fill_waiting && head_store);
     else

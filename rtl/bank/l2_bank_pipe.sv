@@ -18,6 +18,7 @@ module l2_bank_pipe
   output logic                   tag_valid,
   output logic [1:0]             tag_kind,
   output logic [3:0]             tag_op,
+  output logic                   tag_forward,
   output logic [BANK_ADDR_W-1:0] tag_address,
   output logic [BANK_ADDR_W-1:0] data_address,
   output logic                   data_writer,
@@ -256,6 +257,7 @@ module l2_bank_pipe
 
   assign tag_op      = tag_slot.req.op;
   assign tag_valid   = tag_slot.valid;
+  assign tag_forward = tag_slot.valid && tag_slot.forward;
   assign tag_kind    = tag_slot.kind;
   assign tag_address = {tag_slot.req.tag, tag_slot.req.set, tag_slot.req.word};
   assign tag_new    = tag_slot.valid && tag_slot.kind == KIND_NEW;
@@ -471,6 +473,8 @@ module l2_bank_pipe
   logic [DATA_W-1:0]      amo_old_word;
   logic [DATA_W-1:0]      amo_other_word;
   logic [LINE_MASK_W-1:0] amo_old_dirty;
+  logic                   amo_merge_line;
+  logic                   amo_merge_chunk;
   logic [DATA_W-1:0]      amo_old;
   logic [DATA_W-1:0]      amo_other;
   logic [LINE_MASK_W-1:0] amo_dirty;
@@ -645,9 +649,19 @@ module l2_bank_pipe
     amo_old_dirty  <= dirty_old;
   end
 
+  // An atomic right behind a forwarded atomic read the line before that one's write, which lands just ahead
+  // of its own. The forwarded atomic loads the result registers at the edge that starts this atomic's
+  // stage, so its dirty mask and, in the same chunk, its word replace what this atomic read. Its own word
+  // differs from that atomic's, since a same-word atomic there is forwarded.
+  always_ff @(posedge clk) begin
+    amo_merge_line  <= amo_valid && amo_set == data_req.set && amo_way == data_result.way;
+    amo_merge_chunk <= amo_valid && amo_set == data_req.set && amo_way == data_result.way
+                    && amo_word[WORD_W-1:1] == chunk_index;
+  end
+
   assign amo_old   = amo_forward ? forward_word : amo_old_word;
-  assign amo_other = amo_forward ? result_other_word : amo_other_word;
-  assign amo_dirty = amo_forward ? forward_dirty : amo_old_dirty;
+  assign amo_other = amo_forward ? result_other_word : (amo_merge_chunk ? forward_word : amo_other_word);
+  assign amo_dirty = (amo_forward || amo_merge_line) ? forward_dirty : amo_old_dirty;
   assign amo_bytes = line_byte_mask(amo_word, amo_mask);
   assign amo_chunk = amo_word[0] ? {amo_new_word, amo_other} : {amo_other, amo_new_word};
 
