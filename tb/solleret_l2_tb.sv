@@ -1164,6 +1164,59 @@ module solleret_l2_tb;
     $display("miss-table overflow: peak of %0d reads outstanding on link 5", reads_outstanding_peak[5]);
   endtask
 
+  // Replay spacing ('Solleret-L2 specification', section 'Replay'). Eight READs of the words of one absent
+  // line of bank 4 wait behind its fill and answer five cycles apart. Eight READs of absent lines of bank
+  // 4, one from each port, each replay at once to fetch its line, and their link reads leave at least
+  // three cycles apart, three apart while no fetch waits.
+  function automatic string gap_list(int gaps [$]);
+    string text;
+    text = "";
+    foreach (gaps[i])
+      text = {text, i == 0 ? "" : " ", $sformatf("%0d", gaps[i])};
+    return text;
+  endfunction
+
+  task automatic replay_spacing();
+    int          serials [8];
+    observed_t   observed;
+    longint      previous;
+    int          gaps [$];
+    int          first_read;
+    logic [39:0] line;
+    set_traffic(100, 100, 20, 20);
+    line = make_addr(directed_tag(41, 0), 33, 4, 0);
+    for (int w = 0; w < 8; w++)
+      serials[w] = send(6, OP_READ, line + 40'(w * 8), 64'd0, 8'hFF, CHECK_MODEL, 1);
+    previous = 0;
+    for (int w = 0; w < 8; w++) begin
+      wait_response(serials[w], observed);
+      if (w > 0)
+        gaps.push_back(int'(observed.response_cycle - previous));
+      previous = observed.response_cycle;
+    end
+    $display("replay spacing, one line: answers %s cycles apart", gap_list(gaps));
+    foreach (gaps[i])
+      check(gaps[i] == 5, $sformatf("replay spacing: READs of one line answered %0d cycles apart, expected 5", gaps[i]));
+    wait_idle("replay spacing, one line");
+
+    first_read = link_log.size();
+    for (int p = 0; p < PORTS; p++)
+      void'(send(p, OP_READ, make_addr(directed_tag(41, 1 + p), 34 + p, 4, p), 64'd0, 8'hFF));
+    wait_idle("replay spacing, different lines");
+    gaps.delete();
+    previous = -1;
+    for (int i = first_read; i < link_log.size(); i++)
+      if (!link_log[i].write && link_log[i].addr[5:3] == 3'd4) begin
+        if (previous >= 0)
+          gaps.push_back(int'(link_log[i].cycle - previous));
+        previous = link_log[i].cycle;
+      end
+    $display("replay spacing, different lines: link reads %s cycles apart", gap_list(gaps));
+    check(gaps.size() == 7, $sformatf("replay spacing: %0d link reads for eight absent lines", gaps.size() + 1));
+    foreach (gaps[i])
+      check(gaps[i] >= 3, $sformatf("replay spacing: replays of different lines %0d cycles apart, fewer than 3", gaps[i]));
+  endtask
+
   // Pseudo-LRU victim with fetched lines, in every set of bank 0 that the run has left empty. READs
   // fetch A, B, C and D one at a time into the four ways, and a READ hit touches A. The tree's
   // pseudo-LRU way is then C's, since A and B share a half and C was touched before D. Each line's
@@ -2311,6 +2364,7 @@ module solleret_l2_tb;
 
     pseudo_lru_victim();
     miss_table_credit_overflow();
+    replay_spacing();
 
     final_flush_and_compare();
   endtask
