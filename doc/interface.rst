@@ -358,8 +358,10 @@ high at edge E + 10, and reports E + 10 - E - 1 = 9.
 With every port reading its own bank every cycle, all hits and ``rsp_ready`` high, eight answers
 transfer every cycle in steady state, a figure of 8.00 reads per cycle over any window of 500 cycles
 or more after warm-up. Back-to-back atomics to one word from one port, all hits, answer one a cycle
-in steady state, a figure of 1.00. A bank takes one WRITE or atomic every second cycle, except a chain
-of atomics to one word, which goes one a cycle.
+in steady state, a figure of 1.00. A bank takes one WRITE every second cycle. It takes atomics at
+one every second cycle or faster, whatever their mix of same-word runs: a chain of atomics to one
+word goes one a cycle, and atomics in same-word pairs (words 0, 0, 1, 1, ... of one line) four in
+seven cycles, a figure of 0.57.
 
 
 Memory links
@@ -390,6 +392,11 @@ A read is answered by a fill of 8 beats, in word order 0 to 7, each carrying the
 fill are never interleaved with those of another. The partner may pause between beats. The block
 never has two reads with the same tag outstanding on a link, and at most ``MT_DEPTH`` (16) reads
 outstanding.
+
+The block takes fill beats whether or not its request beats are taken, so a partner may hold
+``req_ready`` low until its fill beats are taken. A partner that serves in order with finite buffers
+does so when it refuses write beats while one of its fill beats waits, and every read is still
+answered.
 
 The link partner must perform a link's requests in the order it accepts them, so that a read returns
 every byte of the earlier writes accepted on that link. The block relies on this order. It sends a

@@ -442,7 +442,12 @@ ever waits inside the pipeline. Call a slot a writer if it may write the data or
 WRITE or atomic, a replay, a fill or a flush step.
 
 1. **Priority.** A staged replay goes first, then a complete fill, a flush step, and the input queue
-   head.
+   head. While a complete fill waits, no replay is staged and no new WRITE or atomic issues. The fill
+   therefore issues at most four cycles after it completes: behind the one replay that may already be
+   staged, once the stores ahead have left the tag, data and atomic stages. This bound matters
+   because the fill buffer returns its fill credits only after the fill issues, and a link partner
+   may refuse write beats until its fill beats are taken. No slot that waits for the link, such as a
+   replay that parks behind a busy eviction buffer, can then hold a fill back.
 2. **No read at the edge of a write.** A WRITE, fill, allocation or flush step issued at t writes
    the data and dirty macros at t+3, which is when the slot issued at t+2 would read them. An
    atomic issued at t writes at t+4, when the slot issued at t+3 would read. Such a slot stays
@@ -456,7 +461,13 @@ WRITE or atomic, a replay, a fill or a flush step.
    atomic in the data stage when the tag stage is empty.
 5. **The slot behind an atomic.** A new atomic at t answers at t+3 and registers its result then,
    too late for a slot issued at t+1 to take its word. The slot at t+1 stays empty or holds an
-   atomic under rule 4. This also keeps a READ from answering at the same edge as the atomic.
+   atomic under rule 4. If the atomic at t was itself forwarded from the slot at t-1, and rule 2
+   leaves the slot at t+1 free to read, that slot may also hold a new atomic to another word. It
+   reads at t+2 behind the result registers of the atomic at t-1. The forwarded atomic loads the
+   result registers at t+3, the edge that starts the new atomic's atomic stage, which then takes
+   that dirty mask and, in the same chunk, that word. Its write at t+5 follows the forwarded
+   atomic's at t+4 and carries both. Only atomics hold this slot, so no READ answers at the same
+   edge as an atomic.
 6. **Tag port.** No slot issues at the edge at which a registered tag write lands. That happens only
    two edges after a new WRITE that allocated, whose next slot then holds a new request.
 7. **Miss-table space (second review, case SR-3).** A new request enters the pipeline only while the
@@ -475,8 +486,16 @@ t+2, t+4 and so on, each one reading behind the write of the one before through 
 stream goes at one store every second cycle. Where WRITEs and atomics alternate, an atomic followed
 by a WRITE costs five slots, so the rate falls to two stores in five cycles. A chain of atomics to
 one word goes one a cycle under rule 4, each writing at its own t+4. A one-slot gap in the chain
-costs only that slot. A replay, fill or flush step takes three slots. With no stores in flight a
-staged replay issues every third cycle.
+costs only that slot. Same-word pairs (words 0, 0, 1, 1, ...) issue at t, t+1, t+2 and t+3 under
+rule 5, and the next pair at t+7, so four atomics go in seven cycles. A run of three same-word
+atomics is followed by the next at t+6. Every stream of atomics alone keeps one every second cycle
+or better, whatever its mix of same-word runs. The bench run ``perf`` measures 0.571 a cycle for
+pairs and 0.500 for runs of 3, 1, 2 and 1. A replay, fill or flush
+step takes three slots. With no stores in flight a staged replay issues every third cycle, so
+replays of different lines leave three cycles apart. Replays of one line's entries issue five
+cycles apart, because the next entry becomes ready only when the one ahead has left the data stage
+at t+2, and is then picked and staged a cycle each. The bench run ``miss_table`` measures both
+spacings.
 
 The first row of the table below that applies decides.
 
@@ -489,7 +508,8 @@ The first row of the table below that applies decides.
    * - Slot e-1 is a replay, fill or flush step
      - Empty.
    * - Slot e-1 is a new atomic
-     - Empty, or a new atomic to its word (forwarded).
+     - Empty, or a new atomic to its word (forwarded). If slot e-1 was forwarded from e-2 and slot
+       e-3 is not an atomic, also a new atomic to another word.
    * - Slot e-2 is a new WRITE, a replay, a fill or a flush step, slot e-3 is an atomic, or a tag
        write lands at e
      - Empty, or a new atomic to the word of the new atomic at e-1, or at e-2 with e-1 empty
@@ -714,7 +734,9 @@ Replay
 A line's entries replay oldest first, each through the pipeline like a new request. An entry that
 went to the table on a miss is ready at once, and its replay allocates and fetches the line. It then
 waits for the fill. When the fill has been written, the line's oldest entry replays again and hits,
-and the entries behind it follow in order. An entry is freed when its replay is performed. The last
+and the entries behind it follow in order, one every five cycles, so READs of one line answer five
+cycles apart. Replays of different lines can leave every third cycle ('Issue rules'). An entry is
+freed when its replay is performed. The last
 replay of a fetched line clears the line's pending bit and makes it a possible victim again. Ready
 entries of different lines replay round robin.
 
@@ -1580,5 +1602,7 @@ Risks
 * Where WRITEs and atomics to different words alternate, a bank performs two stores in five cycles,
   below the one every second cycle of the requirements. An atomic at t keeps t+1 free and writes at
   t+4, so no slot issued at t+3 may read. A WRITE at t+2 writes at t+5, so no slot issued at t+4 may
-  read either, and the next atomic issues at t+5. Streams of WRITEs alone, or of atomics alone, keep
-  one every second cycle. No throughput goal measures the mixed case, and no run has measured it.
+  read either, and the next atomic issues at t+5. Streams of WRITEs alone, or of atomics alone in
+  any mix of same-word runs, keep one every second cycle. The bench run ``perf`` measures atomic
+  streams of same-word pairs (0.571 a cycle) and of runs of 3, 1, 2 and 1 (0.500). No throughput
+  goal measures the mix of WRITEs and atomics, and no run has measured it.
