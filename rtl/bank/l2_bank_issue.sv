@@ -1,13 +1,13 @@
 // Choice of the slot that enters the tag stage.
 // A staged replay goes first, then a complete fill, a flush step and the input queue head, and no replay is
-// staged and no new store issues while a complete fill waits. A WRITE, fill or allocation writes the data
-// and dirty macros three edges after its slot issues and an atomic four, and no slot reads at the edge of a
+// staged and no new store issues while a complete fill waits. A WRITE, fill or allocation writes the data and
+// dirty macros three edges after its slot issues and an atomic four, and no slot reads at the edge of a
 // write: it stays empty unless it is an atomic to the same word as the atomic ahead of it, which takes the
-// forwarded word. The slot behind an atomic holds only such an atomic, or any atomic behind a forwarded
-// one when no write lands at its read edge, and a replay, fill or flush step
-// keeps the slot behind it free for its tag write and issues only with no write outstanding. A new request
-// enters only while the free miss-table entries outnumber the new requests in the pipeline, and a request
-// that answers only while it holds a response credit.
+// forwarded word. The slot behind an atomic holds only such an atomic, or any atomic behind a forwarded one
+// when no write lands at its read edge, and a replay, fill or flush step keeps the slot behind it free for
+// its tag write and issues only with no write outstanding. A new request enters only while the free
+// miss-table entries outnumber the new requests in the pipeline, and a request that answers only while it
+// holds a response credit.
 module l2_bank_issue
   import l2_pkg::*;
   import l2_bank_pkg::*;
