@@ -87,6 +87,7 @@ var
   credit_pulse: boolean;        -- credit register toward the crossbar
   crossbar_credits: count_t;
   last_issue_store: boolean;    -- the request entering stage 4 writes the data table
+  fill_buffer: way_or_none_t;   -- complete fill waiting for stage 3 (WAYS: none)
 
 -- Table queries
 
@@ -521,15 +522,17 @@ begin
   credit_pulse := false;
   crossbar_credits := 0;
   last_issue_store := false;
+  fill_buffer := WAYS;
 end;
 
--- One clock edge. The crossbar may send a request (send), a fill may arrive (fill = WAYS: none),
+-- One clock edge. The crossbar may send a request (send), a fill may complete in the fill buffer,
+-- which holds one (fill = WAYS: none),
 -- and victim picks among allowed ways for a miss in stage 4.
 ruleset send: boolean; k: kind_t; l: line_t; m: mask_t; fill: way_or_none_t; victim: way_t do
   rule "clock"
     (send -> (crossbar_credits > 0 & (STORES_ONLY -> k = WRITE) & (k = ATOMIC -> m = 3) & (k = WRITE -> m != 3) & (k = READ -> m != 2)))
     & (!send -> (k = READ & l = 0 & m = 1))
-    & (fill < WAYS -> fills[fill].valid)
+    & (fill < WAYS -> (fills[fill].valid & fill_buffer = WAYS))
     & ((pipe[4].valid & way_of(pipe[4].request.line) = WAYS & has_victim(4)) -> victim_allowed(victim, 4))
     & (!(pipe[4].valid & way_of(pipe[4].request.line) = WAYS & has_victim(4)) -> victim = 0)
   ==>
@@ -538,6 +541,7 @@ ruleset send: boolean; k: kind_t; l: line_t; m: mask_t; fill: way_or_none_t; vic
       store_ahead: boolean;
       grant: boolean;
       forwarded: boolean;
+      fill_arrived: boolean;
   begin
     stage5(forwarded);
     stage4(victim);
@@ -552,16 +556,18 @@ ruleset send: boolean; k: kind_t; l: line_t; m: mask_t; fill: way_or_none_t; vic
     pipe[3] := empty_slot();
     store_ahead := pipe[4].valid & is_store(pipe[4].request.kind);
 
-    -- Stage 3 intake: a fill first, then a replay, then a new request. After a store the
-    -- data macro is busy writing, so the next cycle issues nothing, except an atomic to
-    -- the same line behind an atomic, which takes the forwarded word.
+    -- Stage 3 intake: a replay first, then a complete fill, then a new request. The RTL stages
+    -- a replay a cycle ahead and stages none while a complete fill waits, so a replay goes
+    -- ahead of a fill only in the cycle in which the fill completes. After a store the data
+    -- macro is busy writing, so the next cycle issues nothing, except an atomic to the same
+    -- line behind an atomic, which takes the forwarded word.
     issued := false;
-    if fill < WAYS then
-      take_fill(fill);
-      issued := true;
+    fill_arrived := fill < WAYS;
+    if fill_arrived then
+      fill_buffer := fill;
     end;
     for e: entry_t do
-      if !issued & replay_ready(e) then
+      if !issued & replay_ready(e) & (fill_buffer = WAYS | fill_arrived) then
         if !store_ahead then
           pipe[3] := new_slot(miss_table[e].request, REPLAY);
           pipe[3].entry := e;
@@ -569,6 +575,11 @@ ruleset send: boolean; k: kind_t; l: line_t; m: mask_t; fill: way_or_none_t; vic
         end;
         issued := true;
       end;
+    end;
+    if !issued & fill_buffer < WAYS then
+      take_fill(fill_buffer);
+      fill_buffer := WAYS;
+      issued := true;
     end;
     if !issued & input_count > 0 then
       request := input_queue[0];
