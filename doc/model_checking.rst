@@ -95,11 +95,14 @@ Pipeline model
 --------------
 
 The pipeline model has one clock rule. Each cycle the crossbar may send one request, a
-fill may arrive for a way that waits for one, and a miss in stage 4 picks one of its
-allowed victims. The stages follow the architecture:
+fill may arrive for a way that waits for one while the fill buffer is empty, and a miss
+in stage 4 picks one of its allowed victims. The stages follow the architecture:
 
-- stage 3, bank input register. A fill takes the slot first, then a replay, then the
-  head of the input queue;
+- stage 3, bank input register. A replay takes the slot first, then a complete fill,
+  then the head of the input queue. A fill waits in the fill buffer, which holds one,
+  and a replay goes ahead of it only in the cycle in which it arrives. That is the RTL's
+  order: its replay is staged a cycle ahead, and none is staged while a complete fill
+  waits;
 - stage 4, tag result. The hit is decided against the tags and against every older
   request in stages 5 and 6. A request to a line that an older request sends to the
   miss table, or that has waiting entries, follows it into the table. A miss picks its
@@ -122,8 +125,9 @@ flight and a request in the long-haul register.
 Results
 -------
 
-The figures come from ``make model`` on commit 0a02939 (logs in ``build/model/``). Wall
-times are for 4 threads on the shared 15-core machine.
+The figures come from ``make model`` on commit 1a26c42 (logs in ``build/model/``). The
+protocol rows are unchanged from the run on commit 0a02939. Wall times are for 3 threads
+(``MODEL_THREADS=3``) on the shared 15-core machine.
 
 .. list-table::
    :header-rows: 1
@@ -152,16 +156,16 @@ times are for 4 threads on the shared 15-core machine.
    * - pipe_2line
      - 1 port, 2 ways, 2 lines, 2 entries
      - yes
-     - 421,113
-     - 618,383
-     - 38 s
+     - 420,537
+     - 617,807
+     - 32 s
      - no error
    * - pipe_3line
      - 1 port, 2 ways, 3 lines, 2 entries
      - no
-     - 2,557,844
-     - 3,817,274
-     - 73 s
+     - 2,554,676
+     - 3,814,106
+     - 65 s
      - no error
 
 The liveness pass of pipe_3line did not finish in 300 s, so that size runs with the
@@ -268,7 +272,9 @@ What the models leave out
   finding DR-02 is not exercised against the old rule: the model forwards only from one
   stage ahead, as planned, and has no switch for the old rule.
 - Flush, reset and the tag-reset walk, the response crossbar and egress, and link
-  back-pressure beyond two accepted requests.
+  back-pressure beyond two accepted requests. The model's link partner takes every beat
+  at once, so a partner that refuses write beats while one of its fill beats waits is
+  not modelled. The bench run ``lines`` covers that case in every bank.
 - ``RULE_PENDING_UNTIL_LAST_REPLAY`` in the message-level model gives no counterexample
   when switched off. Replays go ahead of new requests in one atomic step there, and the
   liveness check cannot see a livelock that some schedule escapes. The livelock of
