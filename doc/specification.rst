@@ -490,12 +490,11 @@ costs only that slot. Same-word pairs (words 0, 0, 1, 1, ...) issue at t, t+1, t
 rule 5, and the next pair at t+7, so four atomics go in seven cycles. A run of three same-word
 atomics is followed by the next at t+6. Every stream of atomics alone keeps one every second cycle
 or better, whatever its mix of same-word runs. The bench run ``perf`` measures 0.571 a cycle for
-pairs and 0.500 for runs of 3, 1, 2 and 1. A replay, fill or flush
-step takes three slots. With no stores in flight a staged replay issues every third cycle, so
-replays of different lines leave three cycles apart. Replays of one line's entries issue five
-cycles apart, because the next entry becomes ready only when the one ahead has left the data stage
-at t+2, and is then picked and staged a cycle each. The bench run ``miss_table`` measures both
-spacings.
+pairs and 0.500 for runs of 3, 1, 2 and 1. A replay, fill or flush step takes three slots. With no
+stores in flight a staged replay issues every third cycle, so replays of different lines leave three
+cycles apart. Replays of one line's entries issue five cycles apart, because the next entry becomes
+ready only when the one ahead has left the data stage at t+2, and is then picked and staged a cycle
+each. The bench run ``miss_table`` measures both spacings.
 
 The first row of the table below that applies decides.
 
