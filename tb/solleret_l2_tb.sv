@@ -837,6 +837,54 @@ module solleret_l2_tb;
     wait_idle("atomics to different words");
   endtask
 
+  // Streams of atomics to the words of one line in same-word runs of the given lengths, every port to its
+  // own bank at once, each port's stream back to back: at least one every second cycle ('Solleret-L2
+  // interface', section 'Latency and throughput'). The operations rotate from ADD to XCHG.
+  task automatic atomic_runs(string name, int run_lengths [$]);
+    longint answers_before [PORTS];
+    longint accepted_start;
+    longint window_start;
+    longint answers;
+    real    worst_rate;
+    int     run;
+    int     left;
+    int     word;
+    worst_rate = 1.0;
+    for (int p = 0; p < PORTS; p++) begin
+      run = 0;
+      left = run_lengths[0];
+      word = 0;
+      for (int i = 0; i < 900; i++) begin
+        void'(send(p, OP_ADD + 4'(i % 9), chain_addr(p, word), random_data(), 8'hFF));
+        left--;
+        if (left == 0) begin
+          run = (run + 1) % run_lengths.size();
+          left = run_lengths[run];
+          word = (word + 1) % 8;
+        end
+      end
+    end
+    accepted_start = requests_accepted[0];
+    while (requests_accepted[0] < accepted_start + 40)
+      @(posedge clk);
+    for (int p = 0; p < PORTS; p++)
+      answers_before[p] = responses_taken[p];
+    window_start = cycle;
+    wait_cycles(1000);
+    for (int p = 0; p < PORTS; p++) begin
+      answers = responses_taken[p] - answers_before[p];
+      check(2 * answers >= cycle - window_start - 2,
+            $sformatf("%s: port %0d to bank %0d answered %0d atomics in %0d cycles, below one every second cycle", name, p,
+                      (p + 2) % BANKS, answers, cycle - window_start));
+      if (real'(answers) / real'(cycle - window_start) < worst_rate)
+        worst_rate = real'(answers) / real'(cycle - window_start);
+    end
+    $display("%s: worst port %0.3f atomics a cycle over %0d cycles from cycle %0d", name, worst_rate,
+             cycle - window_start, window_start);
+    $display("FIGURE %s_per_cycle %0.2f", name, worst_rate);
+    wait_idle(name);
+  endtask
+
   // Run: figures of latency and throughput
   task automatic run_perf();
     int        serial;
@@ -948,6 +996,9 @@ module solleret_l2_tb;
     atomic_chain_with_gaps();
     read_chain_chunks("chunk after the atomic chain with gaps");
     atomics_to_different_words();
+    atomic_runs("same_word_pair_atomics", '{2});
+    atomic_runs("atomic_run_mix", '{3, 1, 2, 1});
+    read_chain_chunks("chunk after the runs of atomics");
 
     final_flush_and_compare();
   endtask
@@ -1113,6 +1164,59 @@ module solleret_l2_tb;
           $sformatf("miss-table overflow: %0d reads outstanding on link 5, more than the %0d miss-table entries",
                     reads_outstanding_peak[5], MISS_TABLE_ENTRIES));
     $display("miss-table overflow: peak of %0d reads outstanding on link 5", reads_outstanding_peak[5]);
+  endtask
+
+  // Replay spacing ('Solleret-L2 specification', section 'Replay'). Eight READs of the words of one absent
+  // line of bank 4 wait behind its fill and answer five cycles apart. Eight READs of absent lines of bank
+  // 4, one from each port, each replay at once to fetch its line, and their link reads leave at least
+  // three cycles apart, three apart while no fetch waits.
+  function automatic string gap_list(int gaps [$]);
+    string text;
+    text = "";
+    foreach (gaps[i])
+      text = {text, i == 0 ? "" : " ", $sformatf("%0d", gaps[i])};
+    return text;
+  endfunction
+
+  task automatic replay_spacing();
+    int          serials [8];
+    observed_t   observed;
+    longint      previous;
+    int          gaps [$];
+    int          first_read;
+    logic [39:0] line;
+    set_traffic(100, 100, 20, 20);
+    line = make_addr(directed_tag(41, 0), 33, 4, 0);
+    for (int w = 0; w < 8; w++)
+      serials[w] = send(6, OP_READ, line + 40'(w * 8), 64'd0, 8'hFF, CHECK_MODEL, 1);
+    previous = 0;
+    for (int w = 0; w < 8; w++) begin
+      wait_response(serials[w], observed);
+      if (w > 0)
+        gaps.push_back(int'(observed.response_cycle - previous));
+      previous = observed.response_cycle;
+    end
+    $display("replay spacing, one line: answers %s cycles apart", gap_list(gaps));
+    foreach (gaps[i])
+      check(gaps[i] == 5, $sformatf("replay spacing: READs of one line answered %0d cycles apart, expected 5", gaps[i]));
+    wait_idle("replay spacing, one line");
+
+    first_read = link_log.size();
+    for (int p = 0; p < PORTS; p++)
+      void'(send(p, OP_READ, make_addr(directed_tag(41, 1 + p), 34 + p, 4, p), 64'd0, 8'hFF));
+    wait_idle("replay spacing, different lines");
+    gaps.delete();
+    previous = -1;
+    for (int i = first_read; i < link_log.size(); i++)
+      if (!link_log[i].write && link_log[i].addr[5:3] == 3'd4) begin
+        if (previous >= 0)
+          gaps.push_back(int'(link_log[i].cycle - previous));
+        previous = link_log[i].cycle;
+      end
+    $display("replay spacing, different lines: link reads %s cycles apart", gap_list(gaps));
+    check(gaps.size() == 7, $sformatf("replay spacing: %0d link reads for eight absent lines", gaps.size() + 1));
+    foreach (gaps[i])
+      check(gaps[i] >= 3, $sformatf("replay spacing: replays of different lines %0d cycles apart, fewer than 3", gaps[i]));
   endtask
 
   // Pseudo-LRU victim with fetched lines, in every set of bank 0 that the run has left empty. READs
@@ -1358,6 +1462,68 @@ module solleret_l2_tb;
     end
   endtask
 
+  // An in-order partner that takes no write beat while one of its fill beats waits, in each bank in turn.
+  // Sixteen WRITEs of word 0 allocate eight lines in set 0 and eight in set 7, from ports 0 to 7 in turn.
+  // READs of word 4 of lines (5 i) mod 16 follow, so every READ fetches its line and half of them evict a
+  // dirty one while fills wait to be taken. Every READ must answer within a bounded time; the run stops at
+  // the first one that does not.
+  bit partner_in_order [BANKS] = '{default: 0};
+
+  task automatic stalled_partner_writebacks();
+    localparam int ANSWER_LIMIT = 3000;
+    logic [39:0] lines [16];
+    int          serials [16];
+    observed_t   observed;
+    longint      first_accept;
+    longint      last_answer;
+    int          latency;
+    int          bank_latency;
+    int          worst_latency;
+    int          worst_span;
+
+    set_traffic(100, 100, 30, 80);
+    worst_latency = 0;
+    worst_span = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      partner_in_order[b] = 1;
+      for (int i = 0; i < 16; i++)
+        lines[i] = make_addr(directed_tag(40, 16 * b + i), i < 8 ? 0 : 7, b, 0);
+      for (int i = 0; i < 16; i++)
+        void'(send(i % PORTS, OP_WRITE, lines[i], {32'(b), 32'(i + 1)}, 8'hFF));
+      for (int i = 0; i < 16; i++)
+        serials[i] = send(i % PORTS, OP_READ, lines[(5 * i) % 16] + 40'(4 * 8), 64'd0, 8'hFF, CHECK_MODEL, 1);
+      first_accept = -1;
+      last_answer = 0;
+      bank_latency = 0;
+      for (int i = 0; i < 16; i++) begin
+        wait_response(serials[i], observed, ANSWER_LIMIT);
+        if (observed.response_cycle == 0) begin
+          fail($sformatf("stalled partner, bank %0d: READ %0d of line %0d unanswered; link: req_valid %0d req_write %0d req_ready %0d rsp_valid %0d rsp_ready %0d, %0d fills pending",
+                         b, i, (5 * i) % 16, mem_req_valid[b], mem_req_write[b], mem_req_ready[b], mem_rsp_valid[b],
+                         mem_rsp_ready[b], fills_pending[b]));
+          finish_run();
+        end
+        latency = int'(observed.response_cycle - observed.accept_cycle) - 1;
+        if (latency > bank_latency)
+          bank_latency = latency;
+        if (first_accept < 0 || observed.accept_cycle < first_accept)
+          first_accept = observed.accept_cycle;
+        if (observed.response_cycle > last_answer)
+          last_answer = observed.response_cycle;
+      end
+      $display("stalled partner, bank %0d: 16 READs answered within %0d cycles of the first READ, slowest after %0d cycles",
+               b, last_answer - first_accept, bank_latency);
+      if (bank_latency > worst_latency)
+        worst_latency = bank_latency;
+      if (int'(last_answer - first_accept) > worst_span)
+        worst_span = int'(last_answer - first_accept);
+      wait_idle("stalled partner");
+      partner_in_order[b] = 0;
+    end
+    $display("FIGURE stalled_partner_read_cycles %0d", worst_latency);
+    $display("FIGURE stalled_partner_answer_span_cycles %0d", worst_span);
+  endtask
+
   // Run: misses, evictions of dirty bytes, partial lines, read-modify-write hazards, DR-01, DR-05 and
   // streaming stores to an absent line (second review, case c)
   task automatic run_lines();
@@ -1373,6 +1539,8 @@ module solleret_l2_tb;
     int          write_index;
     int          read_index;
     longint      unstall_cycle;
+
+    stalled_partner_writebacks();
 
     set_traffic(70, 80, 4, 30);
 
@@ -2198,6 +2366,7 @@ module solleret_l2_tb;
 
     pseudo_lru_victim();
     miss_table_credit_overflow();
+    replay_spacing();
 
     final_flush_and_compare();
   endtask
