@@ -122,7 +122,10 @@ $$(eval $$(call stage_rules,$1,eco,$$($1_BUILD)/10_eco_test.odb,,$$($1_CLOCKED_I
 # Views of the routed layout for the level above: an abstract and a netlist, and one timing view
 # a corner, each written in a session that has only that corner loaded.
 $1_VIEWS := $$(foreach corner,ss tt ff,$$($1_BUILD)/views/$1_$$(corner).lib)
-$$($1_BUILD)/views/$1_%.lib: $$($1_BUILD)/final.odb flow/views.tcl $$($1_FLOW_COMMON) $$($1_CONSTRAINTS)
+# A view at one corner reads the partitions' views at that corner; every corner's are named here,
+# since a pattern rule can't name its stem among its inputs.
+$$($1_BUILD)/views/$1_%.lib: $$($1_BUILD)/final.odb flow/views.tcl $$($1_FLOW_COMMON) $$($1_CONSTRAINTS) \
+                             $$(foreach corner,ss tt ff,$$(call partition_libs_at,$1,$$(corner)))
 	@mkdir -p $$(@D)
 	@echo "$1: $$* view"
 	@VIEW_CORNER=$$* VIEW_LIBERTY="$$(call cell_libs_at,$$*) $$(MACROS_$1:%=$(LIB_DIR)/%.lib) $$(call partition_libs_at,$1,$$*)" \
