@@ -563,7 +563,10 @@ that follow each other.
   atomic to the same word, or when the slot one ahead is empty and the slot two ahead is such an
   atomic. Any store, fill, eviction or other request in between means a read or the bypass from that
   store, so a store between two atomics is always seen. The bypass and the forwarding take only the
-  last store ahead, never one further back past another writer.
+  last store ahead, never one further back past another writer, with one exception: an atomic to
+  another word that issues right behind a forwarded atomic reads the line before that atomic's
+  write lands. In its atomic stage it takes that atomic's dirty mask and, in the same chunk, its word,
+  so its write carries both updates.
 * **Victim exclusion (second review, case SR-2).** Victim choice leaves out every pending way and
   every way that an older slot in the data or result stage of the same set hits or allocates. A way
   that an older slot fetches for is covered too, because that slot hit it or allocated it. A READ that
@@ -1182,8 +1185,8 @@ Bank
      - 182
    * - Atomic stage
      - old word 64, other word 64, dirty mask 64, operand 64, residues 4, opcode, mask, word, port,
-       id, set, way and flags 36
-     - 296
+       id, set, way and flags 38, the two merge flags among them
+     - 298
    * - Result stage
      - response 75, chunk 128, old word 64, old dirty 64, store bytes 64, mismatch flag, write set
        and way 8, hazard fields 41
