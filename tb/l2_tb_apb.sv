@@ -16,6 +16,9 @@ module l2_tb_apb
 
   localparam int WAIT_LIMIT = 200;
 
+  // Time of the pclk edge at which the last transfer saw pready
+  realtime completion_ns;
+
   initial begin
     psel = 0;
     penable = 0;
@@ -38,8 +41,10 @@ module l2_tb_apb
     waits = 0;
     forever begin
       @(posedge pclk);
-      if (pready)
+      if (pready) begin
+        completion_ns = $realtime;
         break;
+      end
       // An APB reset abandons the transfer: it reports waits = -1 and no data.
       if (!apb_rst_n) begin
         waits = -1;

@@ -2129,7 +2129,207 @@ module solleret_l2_tb;
       void'(send(4, OP_READ, make_addr(region_tag(4, 2), 5, 4, 1), 64'd0, 8'hFF));
     wait_idle("after APB reset mid-command");
 
+    // Core resets across APB commands
+    commands_across_core_reset();
+    count_reads_across_core_reset();
+
     final_flush_and_compare();
+  endtask
+
+  // Core resets of the shortest legal length, and longer, across a CTRL command
+  // ('Solleret-L2 interface', 'APB command and core reset'). rst_n falls from 14 cycles before the
+  // setup edge, every cycle, and from the setup edge to 110 cycles after it, every second cycle;
+  // a command that starts just after rst_n falls raises its request before the APB side can show
+  // the reset. After each trial no bank is armed and no flush runs. A command whose acknowledge
+  // reached the APB side before the reset completes without pslverr by the fourth pclk edge after
+  // rst_n falls; any later completion answers pslverr.
+  localparam int RESET_ACK_LAST_EDGE = 4;
+
+  // Completions after the fall of rst_n, by pclk edge and pslverr
+  int reset_completions [int][2];
+
+  task automatic command_across_core_reset(logic [31:0] command, int delay_cycles, real low_cycles,
+                                           output bit trial_failed);
+    real         offset_ns;
+    realtime     reset_ns;
+    bit          error;
+    bit          read_error;
+    int          waits;
+    int          edges;
+    int          polls;
+    int          serials [BANKS];
+    observed_t   observed;
+    logic [31:0] data;
+    logic [31:0] status;
+    int unsigned failures_before;
+    string       trial;
+
+    failures_before = failures;
+    trial = $sformatf("CTRL %0h with rst_n falling %0d cycles after the setup edge, low %0.2f cycles", command,
+                      delay_cycles, low_cycles);
+    // rst_n falls (delay_cycles + a random fraction) clk cycles after the setup edge. For a negative
+    // delay the transfer starts one pclk cycle late, so that the fall can lead its setup edge.
+    offset_ns = (delay_cycles + $urandom_range(0, 999) / 1000.0) * clk_period_ns;
+    fork
+      begin
+        if (offset_ns < 0.0)
+          @(negedge pclk);
+        u_apb.write(REG_CTRL, command, error, waits);
+      end
+      begin
+        if (offset_ns >= 0.0) begin
+          @(posedge apb_psel);
+          @(posedge pclk);
+          #(offset_ns);
+        end else begin
+          @(negedge pclk);
+          #(1.5 * PCLK_PERIOD_NS + offset_ns);
+        end
+        reset_ns = $realtime;
+        assert_core_reset();
+        #(low_cycles * clk_period_ns);
+        release_core_reset();
+      end
+    join
+
+    // pslverr for a transfer that the reset reached first
+    edges = $rtoi($ceil((u_apb.completion_ns - reset_ns) / PCLK_PERIOD_NS));
+    if (u_apb.completion_ns < reset_ns)
+      check(!error, $sformatf("%s: answered pslverr before the reset", trial));
+    else begin
+      check(error || edges <= RESET_ACK_LAST_EDGE,
+            $sformatf("%s: completed without pslverr %0d pclk edges after rst_n fell", trial, edges));
+      reset_completions[edges][error]++;
+    end
+
+    // No flush after the reset: the core raises STATUS.busy long before the ports are ready
+    wait_ports_ready(edges);
+    read_status(status);
+    check(!status[0], $sformatf("%s: a flush runs after the reset", trial));
+    check(!status[1], $sformatf("%s: STATUS bit 1 still reads 1 once the ports are ready", trial));
+    polls = 0;
+    while (status[0] && polls < 2000) begin
+      read_status(status);
+      polls++;
+    end
+
+    // No bank armed: ADD 0 leaves each word as it is, failed or not
+    for (int b = 0; b < BANKS; b++)
+      serials[b] = send(b, OP_ADD, make_addr(region_tag(b, 6), 6, b, 1), 64'd0, 8'hFF, CHECK_NONE, 1);
+    for (int b = 0; b < BANKS; b++) begin
+      wait_response(serials[b], observed);
+      check(!observed.error, $sformatf("%s: bank %0d armed after the reset", trial, b));
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      u_apb.read(REG_ERR_COUNT0 + 12'(4 * b), data, read_error, waits);
+      check(!read_error && data == 32'd0,
+            $sformatf("%s: ERR_COUNT%0d reads %h pslverr %0d after the reset", trial, b, data, read_error));
+      if (data != 32'd0)
+        u_apb.write(REG_ERR_COUNT0 + 12'(4 * b), 32'd0, read_error, waits);
+    end
+    wait_idle(trial);
+    trial_failed = failures != failures_before;
+  endtask
+
+  task automatic commands_across_core_reset();
+    logic [31:0] commands [2];
+    real         low_min [2];
+    real         low_max [2];
+    real         low_cycles;
+    bit          trial_failed;
+    int          trials;
+    int          failing;
+
+    // About 0.9 us a trial, and longer where a flush runs after the reset
+    watchdog_ns += 500000.0;
+    commands[0] = CTRL_INJECT;
+    commands[1] = CTRL_FLUSH;
+    low_min[0] = 8.0;
+    low_max[0] = 10.0;
+    low_min[1] = 18.0;
+    low_max[1] = 22.0;
+    apb_expect_write(REG_INJECT_BANKS, 32'h0000_00FF, 1, "every bank selected for the reset sweep");
+    trials = 0;
+    failing = 0;
+    foreach (commands[c])
+      foreach (low_min[l])
+        for (int delay = -14; delay <= 110; delay += delay < 0 ? 1 : 2) begin
+          low_cycles = low_min[l] + (low_max[l] - low_min[l]) * $urandom_range(0, 1000) / 1000.0;
+          command_across_core_reset(commands[c], delay, low_cycles, trial_failed);
+          trials++;
+          if (trial_failed) begin
+            failing++;
+            $display("failing trial: CTRL %0h, rst_n falling %0d cycles after the setup edge, low %0.2f cycles",
+                     commands[c], delay, low_cycles);
+          end
+        end
+    apb_expect_write(REG_INJECT_BANKS, 32'h0000_0000, 1, "after the reset sweep");
+    foreach (reset_completions[edge_index])
+      $display("completions at pclk edge %0d after the fall of rst_n: %0d without pslverr, %0d with pslverr", edge_index,
+               reset_completions[edge_index][0], reset_completions[edge_index][1]);
+    $display("FIGURE core_reset_command_trials %0d failing %0d", trials, failing);
+  endtask
+
+  // An ERR_COUNT read with rst_n falling around the pclk edge at which the APB side takes the
+  // count: the read returns the count or answers pslverr.
+  task automatic count_read_across_core_reset(int count, real delay_cycles, output bit trial_failed);
+    localparam int BANK = 6;
+    logic [39:0] addr;
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    int          edges;
+    int          serial;
+    observed_t   observed;
+    int unsigned failures_before;
+
+    failures_before = failures;
+    addr = make_addr(region_tag(BANK, 7), 7, BANK, 2);
+    apb_expect_write(REG_INJECT_BANKS, 32'(1 << BANK), 1, "count read across reset");
+    for (int i = 0; i < count; i++) begin
+      apb_expect_write(REG_CTRL, CTRL_INJECT, 0, "count read across reset");
+      wait_cycles(20);
+      serial = send(BANK, OP_ADD, addr, {32'd1, 32'd1}, 8'hFF, CHECK_MODEL, 1);
+      wait_response(serial, observed);
+    end
+    apb_expect_read(REG_ERR_COUNT0 + 12'(4 * BANK), 0, 0, "count before the read across reset");
+    fork
+      u_apb.read(REG_ERR_COUNT0 + 12'(4 * BANK), data, error, waits);
+      begin
+        @(posedge apb_psel);
+        @(posedge pclk);
+        #(delay_cycles * clk_period_ns);
+        assert_core_reset();
+        #(40 * clk_period_ns);
+        release_core_reset();
+      end
+    join
+    check(error || data == 32'(count),
+          $sformatf("ERR_COUNT%0d at %0d read with rst_n falling %0.2f cycles after the setup edge: %h pslverr %0d",
+                    BANK, count, delay_cycles, data, error));
+    $display("ERR_COUNT%0d at %0d, rst_n falling %0.2f cycles after the setup edge: read %h pslverr %0d after %0d wait states",
+             BANK, count, delay_cycles, data, error, waits);
+    wait_ports_ready(edges);
+    trial_failed = failures != failures_before;
+  endtask
+
+  task automatic count_reads_across_core_reset();
+    bit trial_failed;
+    int trials;
+    int failing;
+
+    // About 0.5 us a trial
+    watchdog_ns += 100000.0;
+    trials = 0;
+    failing = 0;
+    for (int half = 0; half <= 2 * 40; half++) begin
+      count_read_across_core_reset(1 + trials % 3, half / 2.0, trial_failed);
+      trials++;
+      if (trial_failed)
+        failing++;
+    end
+    apb_expect_write(REG_INJECT_BANKS, 32'h0000_0000, 1, "after the count reads");
+    $display("FIGURE core_reset_count_read_trials %0d failing %0d", trials, failing);
   endtask
 
   // Run: DR-03 (a full miss table; one set thrashed by more lines than ways) and second-review cases
