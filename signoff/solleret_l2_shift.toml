@@ -82,6 +82,16 @@ from = ["u_ctrl.cmd_ack*", "u_ctrl.flush_active*"]
 reason = "the command acknowledge and the flush status, levels from the core clock into the APB clock"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_rst.core_reset_hold_n*"]
+reason = "the core reset as the APB side sees it, a level that the core holds low from its synchronized reset until the APB side's copy has come back"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst.u_core_to_apb_sync.sync_out*"]
+reason = "the APB side's copy of the core reset level, shown back to the core clock, which releases the level and takes commands again once it has seen it"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb.cmd_kind*", "u_apb.cmd_bank*", "u_apb.cmd_flush*", "u_apb.cmd_inject*"]
 reason = "the command's fields stay steady while its request is high; the core acts on them once the synchronized request rises"

@@ -2,12 +2,16 @@
 // request level arrives through a synchronizer, the command acts once, and the
 // acknowledge stays high until the request falls. A flush stays active until every
 // bank has shown flush_busy and dropped it, and not before the request has fallen,
-// so that the APB side always sees it.
+// so that the APB side always sees it. After a core reset a request counts only once
+// it has been seen low after the APB side has shown the reset and its end, so a command
+// requested before or during the reset is never performed; the APB side answers that
+// one with pslverr.
 module l2_ctrl
   import l2_pkg::*;
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   cmd_enable,
 
   // Command from the APB clock domain, held steady while the request is high
   input  logic                   cmd_request,
@@ -35,18 +39,29 @@ module l2_ctrl
   localparam logic [1:0] CMD_COUNT_CLEAR = 2'd2;
 
   logic             request;
+  logic             request_seen_low;
   logic             command_start;
   logic [BANKS-1:0] flush_busy;
   logic [BANKS-1:0] busy_seen;
 
+  // The synchronizer keeps running through a core reset, so that its output is the
+  // request's true level when the reset ends.
   l2_sync u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (cmd_request),
     .sync_out (request)
   );
 
-  assign command_start = request && !cmd_ack;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_seen_low <= 1'b0;
+    end else if (cmd_enable && !request) begin
+      request_seen_low <= 1'b1;
+    end
+  end
+
+  assign command_start = request && request_seen_low && !cmd_ack;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

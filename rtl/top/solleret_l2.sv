@@ -303,6 +303,7 @@ module solleret_l2
   logic             core_sync_rst_n;
   logic [BANKS-1:0] bank_rst_n;
   logic             apb_core_rst_n;
+  logic             cmd_enable;
   logic             apb_domain_rst_n;
 
   l2_testclk u_testclk (
@@ -328,6 +329,7 @@ module solleret_l2
     .core_sync_rst_n  (core_sync_rst_n),
     .bank_rst_n       (bank_rst_n),
     .apb_core_rst_n   (apb_core_rst_n),
+    .cmd_enable       (cmd_enable),
     .apb_domain_rst_n (apb_domain_rst_n)
   );
 
@@ -773,6 +775,7 @@ module solleret_l2
   l2_ctrl u_ctrl (
     .clk              (core_clk),
     .rst_n            (top_rst_n[RESET_CTRL]),
+    .cmd_enable       (cmd_enable),
     .cmd_request      (cmd_request),
     .cmd_kind         (cmd_kind),
     .cmd_bank         (cmd_bank),
