@@ -99,7 +99,7 @@ reason = "the command's fields stay steady while its request is high; the core a
 [[crossing]]
 scheme = "qualified"
 from = ["u_ctrl.cmd_read_data*"]
-reason = "the counter value read for the APB stays steady while the acknowledge is high; the APB side takes it once the synchronized acknowledge rises"
+reason = "the counter value read for the APB has no reset and loads only when the core starts a count read, which needs the request to fall first; so it stays steady from the acknowledge's rise until the APB side, which takes it once the synchronized acknowledge reads 1, has dropped the request, even when a core reset drops the acknowledge in between"
 
 [[crossing]]
 scheme = "static"

@@ -73,10 +73,11 @@ module l2_ctrl
     end
   end
 
+  // The count read for the APB side has no reset. The APB side can take it up to two
+  // pclk edges after a core reset has dropped the acknowledge, so it must hold until
+  // the next count read, which needs the request to fall first.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cmd_read_data <= '0;
-    end else if (command_start && cmd_kind == CMD_COUNT_READ) begin
+    if (command_start && cmd_kind == CMD_COUNT_READ) begin
       cmd_read_data <= err_count[cmd_bank];
     end
   end
