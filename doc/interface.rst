@@ -473,12 +473,17 @@ the access cycle in which ``pready`` is high. ``prdata`` and ``pslverr`` are val
 An access without wait states completes in its first access cycle. A command crosses into the core
 clock by a four-phase handshake and holds ``pready`` low until the core has performed it and its
 acknowledge has come back, about four ``pclk`` cycles. A command that follows at once waits, also
-with ``pready`` low, until the previous acknowledge has fallen. If STATUS bit 1 reads 1 when a command starts, or becomes 1
-while it runs, the command answers at once with ``pslverr`` = 1 and does nothing.
+with ``pready`` low, until the previous acknowledge has fallen. If STATUS bit 1 reads 1 when a
+command starts, the command answers with ``pslverr`` = 1 in its first access cycle, with no wait
+state, and does nothing. A command that waits for its acknowledge when the core enters reset
+answers with ``pslverr`` = 1 by the fifth ``pclk`` edge after ``rst_n`` falls, unless its
+acknowledge arrives first ('Where requests meet', 'APB command and core reset').
 
 STATUS bit 0 reads 1 from the completion of a CTRL write that starts a flush until every bank has
-finished. A flush command completes only once STATUS bit 0 reads 1. STATUS bit 1 reads 1 while the core clock domain is in reset, as seen through a two-flop
-synchronizer on ``pclk``.
+finished. A flush command completes only once STATUS bit 0 reads 1. STATUS bit 1 reads 1 while the
+core clock domain is in reset, as the APB side sees it. It shows every core reset, however short,
+in every access whose setup edge is the fourth ``pclk`` edge after ``rst_n`` falls or later, and
+it reads 0 again before any ``req_ready`` rises after the reset.
 
 
 Test
@@ -566,9 +571,13 @@ order is free, every order listed is correct and a bench must accept each.
    * - Flush with a stalled link
      - STATUS bit 0 stays 1 until the last write-back beat has transferred at the pins (DR-09).
    * - APB command and core reset
-     - A command that starts while STATUS bit 1 reads 1 answers at once with ``pslverr`` and does
-       nothing. A command in progress when the core enters reset answers with ``pslverr``. Whether
-       the core acted on it before the reset is free, and any effect is cleared by the reset. No
+     - A command that starts while STATUS bit 1 reads 1 answers ``pslverr`` in its first access
+       cycle and does nothing. A command whose acknowledge reaches the APB side before STATUS bit 1
+       reads 1 completes without ``pslverr`` by the fourth ``pclk`` edge after ``rst_n`` falls, and
+       the reset clears its effect. An ERR_COUNT read then returns the count from before the reset.
+       Every other command in progress when ``rst_n`` falls, or started after that and before
+       STATUS bit 1 reads 1, answers ``pslverr`` by the fifth ``pclk`` edge after ``rst_n`` falls.
+       Whether the core performed it before the reset is free, and the reset clears any effect. No
        command takes effect after the reset ends.
    * - APB command and APB reset
      - The transfer does not complete. The command is performed once or not at all, never twice. A

@@ -936,9 +936,17 @@ flush command only once the synchronized ``flush_active`` reads 1, so STATUS.bus
 completion of the write until every bank is done. For an ERR_COUNT read the core copies the count
 into a holding register before its acknowledge, and ``prdata`` returns that copy.
 
-``rst_n`` is synchronized into ``pclk`` and shown as STATUS bit 1. While it reads 1, a command
-answers at once with ``pslverr`` = 1 and does nothing. A command in progress when the core enters
-reset is abandoned in the same way.
+The core reset reaches ``pclk`` as a level that ``l2_rst`` holds low from the synchronized
+``rst_n`` until the APB side's two-flop synchronizer has shown it back to the core clock, so that
+every core reset shows, however short against ``pclk``. STATUS bit 1 is that synchronized level.
+While it reads 1, a command answers with ``pslverr`` = 1 in its first access cycle, with no wait
+state, and does nothing. A command whose acknowledge has not arrived when it becomes 1 answers
+``pslverr`` one ``pclk`` cycle later and drops its request. The core takes commands again only once
+the level has risen and the APB side has shown that too, and then only a request that it has seen
+low since. So it never performs a command requested before or during its reset. The holding
+register of an ERR_COUNT read has no reset, because the APB side can take it up to two ``pclk``
+edges after the reset has dropped the acknowledge. A read whose acknowledge arrived first then
+returns the count from before the reset.
 
 
 Reset
@@ -973,9 +981,10 @@ Core reset sequence:
 
 A core reset alone loses every request in flight and the cache contents, dirty bytes included. No
 response of a request accepted before the reset ever appears. The error counts return to zero and
-injection is disarmed. The APB domain keeps INJECT_BANKS, shows STATUS bit 1 and answers commands
-with ``pslverr``. The link partners are reset with the core, so no fill from before the reset
-arrives after it.
+injection is disarmed. The APB domain keeps INJECT_BANKS, shows STATUS bit 1 from the fourth
+``pclk`` edge after ``rst_n`` falls at the latest, and answers commands with ``pslverr``. STATUS
+bit 1 reads 0 again before the ports take requests. The link partners are reset with the core, so
+no fill from before the reset arrives after it.
 
 An APB reset alone returns INJECT_BANKS to 0 and drops any command request. ``pready`` is ANDed with
 the raw ``apb_rst_n``, so no transfer completes during the reset. The core domain goes on, and a
