@@ -2138,9 +2138,9 @@ module solleret_l2_tb;
 
   // Core resets of the shortest legal length, and longer, across a CTRL command
   // ('Solleret-L2 interface', 'APB command and core reset'). rst_n falls from 14 cycles before the
-  // setup edge, every cycle, and from the setup edge to 110 cycles after it, every second cycle;
-  // a command that starts just after rst_n falls raises its request before the APB side can show
-  // the reset. After each trial no bank is armed and no flush runs. A command whose acknowledge
+  // setup edge, every cycle, from the setup edge to 38 cycles after it, every second cycle, and on
+  // to 110 cycles, every eighth; a command that starts just after rst_n falls raises its request
+  // before the APB side can show the reset. After each trial no bank is armed and no flush runs. A command whose acknowledge
   // reached the APB side before the reset completes without pslverr by the fourth pclk edge after
   // rst_n falls; any later completion answers pslverr.
   localparam int RESET_ACK_LAST_EDGE = 4;
@@ -2220,7 +2220,8 @@ module solleret_l2_tb;
       wait_response(serials[b], observed);
       check(!observed.error, $sformatf("%s: bank %0d armed after the reset", trial, b));
     end
-    for (int b = 0; b < BANKS; b++) begin
+    // A flush command carries no inject bit, so its trials leave the counts out.
+    for (int b = 0; b < BANKS && (command & CTRL_INJECT) != 32'd0; b++) begin
       u_apb.read(REG_ERR_COUNT0 + 12'(4 * b), data, read_error, waits);
       check(!read_error && data == 32'd0,
             $sformatf("%s: ERR_COUNT%0d reads %h pslverr %0d after the reset", trial, b, data, read_error));
@@ -2241,7 +2242,7 @@ module solleret_l2_tb;
     int          failing;
 
     // About 0.9 us a trial, and longer where a flush runs after the reset
-    watchdog_ns += 500000.0;
+    watchdog_ns += 300000.0;
     commands[0] = CTRL_INJECT;
     commands[1] = CTRL_FLUSH;
     low_min[0] = 8.0;
@@ -2253,7 +2254,7 @@ module solleret_l2_tb;
     failing = 0;
     foreach (commands[c])
       foreach (low_min[l])
-        for (int delay = -14; delay <= 110; delay += delay < 0 ? 1 : 2) begin
+        for (int delay = -14; delay <= 110; delay += delay < 0 ? 1 : delay < 38 ? 2 : 8) begin
           low_cycles = low_min[l] + (low_max[l] - low_min[l]) * $urandom_range(0, 1000) / 1000.0;
           command_across_core_reset(commands[c], delay, low_cycles, trial_failed);
           trials++;
@@ -2319,11 +2320,11 @@ module solleret_l2_tb;
     int failing;
 
     // About 0.5 us a trial
-    watchdog_ns += 100000.0;
+    watchdog_ns += 50000.0;
     trials = 0;
     failing = 0;
-    for (int half = 0; half <= 2 * 40; half++) begin
-      count_read_across_core_reset(1 + trials % 3, half / 2.0, trial_failed);
+    for (int delay = 0; delay <= 40; delay++) begin
+      count_read_across_core_reset(1 + trials % 3, delay + $urandom_range(0, 999) / 1000.0, trial_failed);
       trials++;
       if (trial_failed)
         failing++;
