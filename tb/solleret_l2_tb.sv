@@ -2140,9 +2140,9 @@ module solleret_l2_tb;
   // ('Solleret-L2 interface', 'APB command and core reset'). rst_n falls from 14 cycles before the
   // setup edge, every cycle, from the setup edge to 38 cycles after it, every second cycle, and on
   // to 110 cycles, every eighth; a command that starts just after rst_n falls raises its request
-  // before the APB side can show the reset. After each trial no bank is armed and no flush runs. A command whose acknowledge
-  // reached the APB side before the reset completes without pslverr by the fourth pclk edge after
-  // rst_n falls; any later completion answers pslverr.
+  // before the APB side can show the reset. After each trial no bank is armed and no flush runs.
+  // A command whose acknowledge reached the APB side before the reset completes without pslverr
+  // by the fourth pclk edge after rst_n falls; any later completion answers pslverr.
   localparam int RESET_ACK_LAST_EDGE = 4;
 
   // Completions after the fall of rst_n, by pclk edge and pslverr
@@ -2268,7 +2268,7 @@ module solleret_l2_tb;
     foreach (reset_completions[edge_index])
       $display("completions at pclk edge %0d after the fall of rst_n: %0d without pslverr, %0d with pslverr", edge_index,
                reset_completions[edge_index][0], reset_completions[edge_index][1]);
-    $display("FIGURE core_reset_command_trials %0d failing %0d", trials, failing);
+    $display("core reset sweep across CTRL commands: %0d trials, %0d failing", trials, failing);
   endtask
 
   // An ERR_COUNT read with rst_n falling around the pclk edge at which the APB side takes the
@@ -2330,7 +2330,7 @@ module solleret_l2_tb;
         failing++;
     end
     apb_expect_write(REG_INJECT_BANKS, 32'h0000_0000, 1, "after the count reads");
-    $display("FIGURE core_reset_count_read_trials %0d failing %0d", trials, failing);
+    $display("core reset sweep across ERR_COUNT reads: %0d trials, %0d failing", trials, failing);
   endtask
 
   // Run: DR-03 (a full miss table; one set thrashed by more lines than ways) and second-review cases
