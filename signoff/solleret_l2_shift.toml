@@ -82,6 +82,16 @@ from = ["u_ctrl.cmd_ack*", "u_ctrl.flush_active*"]
 reason = "the command acknowledge and the flush status, levels from the core clock into the APB clock"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_rst.core_reset_hold_n*"]
+reason = "the core reset as the APB side sees it, a level that the core holds low from its synchronized reset until the APB side's copy has come back"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst.u_core_to_apb_sync.sync_out*"]
+reason = "the APB side's copy of the core reset level, shown back to the core clock, which releases the level and takes commands again once it has seen it"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb.cmd_kind*", "u_apb.cmd_bank*", "u_apb.cmd_flush*", "u_apb.cmd_inject*"]
 reason = "the command's fields stay steady while its request is high; the core acts on them once the synchronized request rises"
@@ -89,7 +99,7 @@ reason = "the command's fields stay steady while its request is high; the core a
 [[crossing]]
 scheme = "qualified"
 from = ["u_ctrl.cmd_read_data*"]
-reason = "the counter value read for the APB stays steady while the acknowledge is high; the APB side takes it once the synchronized acknowledge rises"
+reason = "the counter value read for the APB has no reset and loads only when the core starts a count read, which needs the request to fall first; so it stays steady from the acknowledge's rise until the APB side, which takes it once the synchronized acknowledge reads 1, has dropped the request, even when a core reset drops the acknowledge in between"
 
 [[crossing]]
 scheme = "static"
