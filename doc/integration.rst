@@ -185,7 +185,11 @@ The constraints of a chip-level timing run need these instances of the top. Each
    * - ``u_rst/u_core_sync``
      - ``rst_n`` into the core clock.
    * - ``u_rst/u_core_to_apb_sync``
-     - ``rst_n`` into the APB clock, for STATUS bit 1.
+     - The core's reset level (``u_rst/core_reset_hold_n``, held low from the synchronized
+       ``rst_n`` until the APB side's copy reads low) into the APB clock, for STATUS bit 1.
+   * - ``u_rst/u_apb_to_core_sync``
+     - The APB side's copy of the core reset back into the core clock. It ends the held level,
+       and the core takes APB commands again once it has risen.
    * - ``u_rst/u_apb_sync``
      - ``apb_rst_n`` into the APB clock.
 
