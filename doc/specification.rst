@@ -1277,12 +1277,12 @@ Top
      - 16 x 8, with pulse registers
      - 140
    * - APB registers and handshakes
-     - registers, request and acknowledge, synchronizers, read holding
-     - 140
+     - registers, request and acknowledge, synchronizers, read holding, request seen low
+     - 141
    * - Reset and bank control
-     - synchronizers, two distribution stages for each of 21 units and 8 banks, flush, inject and
-       busy registers
-     - 80
+     - synchronizers, the held core-reset level and its echo from pclk, two distribution stages for
+       each of 21 units and 8 banks, flush, inject and busy registers
+     - 83
    * - Test clocks
      - count and ``scan_phase`` (in no chain)
      - 3
