@@ -55,7 +55,7 @@ RTL_l2_bank  := $(call rtl_ordered,$(RTL_SHARED) $(wildcard rtl/bank/*.sv))
 RTL_solleret_l2 := $(call rtl_ordered,$(RTL_SHARED) $(wildcard rtl/bank/*.sv rtl/top/*.sv))
 
 # Stages after synthesis, each an OpenROAD script with a checkpoint of the same name
-PNR_STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route eco_test eco
+PNR_STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route eco_test eco_capture eco
 checkpoint_floorplan    := 1_floorplan
 checkpoint_pdn          := 2_pdn
 checkpoint_scan_swap    := 3_scan_swap
@@ -66,6 +66,7 @@ checkpoint_cts          := 7_cts
 checkpoint_route_global := 8_route_global
 checkpoint_route        := 9_route
 checkpoint_eco_test  := 10_eco_test
+checkpoint_eco_capture := 11_eco_capture
 checkpoint_eco          := final
 
 # $(call stamp,FILE,INPUTS,SETTINGS): FILE holds the hashes of the inputs and the settings,
@@ -117,7 +118,8 @@ $$(eval $$(call stage_rules,$1,cts,$$($1_BUILD)/6_place_detail.odb,,$$($1_CLOCKE
 $$(eval $$(call stage_rules,$1,route_global,$$($1_BUILD)/7_cts.odb,,$$($1_CLOCKED_INPUTS)))
 $$(eval $$(call stage_rules,$1,route,$$($1_BUILD)/8_route_global.odb,,$$($1_CLOCKED_INPUTS)))
 $$(eval $$(call stage_rules,$1,eco_test,$$($1_BUILD)/9_route.odb,,$$($1_CLOCKED_INPUTS) flow/eco_steps.tcl))
-$$(eval $$(call stage_rules,$1,eco,$$($1_BUILD)/10_eco_test.odb,,$$($1_CLOCKED_INPUTS) flow/eco_steps.tcl))
+$$(eval $$(call stage_rules,$1,eco_capture,$$($1_BUILD)/10_eco_test.odb,,$$($1_CLOCKED_INPUTS) flow/eco_steps.tcl))
+$$(eval $$(call stage_rules,$1,eco,$$($1_BUILD)/11_eco_capture.odb,,$$($1_CLOCKED_INPUTS) flow/eco_steps.tcl))
 
 # Views of the routed layout for the level above: an abstract and a netlist, and one timing view
 # a corner, each written in a session that has only that corner loaded.

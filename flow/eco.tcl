@@ -6,9 +6,9 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/eco_steps.tcl
 
-read_clocked_stage 10_eco_test
+read_clocked_stage 11_eco_capture
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/10_eco_test.spef
+  read_spef -corner $corner $build_dir/11_eco_capture.spef
 }
 # On the extracted wires, for the registers' mean clock arrival (route_global.tcl says why)
 time_scan_paths
@@ -36,7 +36,7 @@ set setup_wns [worst_slack -max]
 set hold_wns  [worst_slack -min]
 if {![info exists eco_repair] || !$eco_repair || ($setup_wns >= $setup_goal && $hold_wns >= $hold_goal)} {
   puts "eco: none (setup [format %.1f $setup_wns] ps, hold [format %.1f $hold_wns] ps)"
-  take_layout 10_eco_test final
+  take_layout 11_eco_capture final
   exit
 }
 puts "eco: setup [format %.1f $setup_wns] ps, hold [format %.1f $hold_wns] ps before"

@@ -91,6 +91,18 @@ scheme = "synchroniser"
 from = ["u_rst.u_core_to_apb_sync.sync_out*"]
 reason = "the APB side's copy of the core reset level, shown back to the core clock, which releases the level and takes commands again once it has seen it"
 
+# The stitching orders the top's flops by place, so a chain may end on an APB register, whose
+# output then reaches a scan_out pin. Only a tester reads scan_out, in shift, after sclk0
+# (integration notes, Scan chains and phases); in functional mode the pin carries no data. The
+# first entry that matches takes a crossing, so this one stands ahead of the qualified entries,
+# whose registers can end a chain too.
+[[crossing]]
+scheme = "other"
+from = ["u_apb.*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "scan_out is read only by a tester in shift; in functional mode it carries no data, whichever domain ends a chain"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.cmd_kind*", "u_apb.cmd_bank*", "u_apb.cmd_flush*", "u_apb.cmd_inject*"]
@@ -139,16 +151,6 @@ reason = "no register holds more than bits 7:0 (INJECT_BANKS); CTRL reads bits 1
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the register file starts a transfer in its setup cycle on psel, and raises pready in the access cycle that follows; penable adds nothing to that"
-
-# The stitching orders the top's flops by place, so a chain may end on an APB register, whose
-# output then reaches a scan_out pin. Only a tester reads scan_out, in shift, after sclk0
-# (integration notes, Scan chains and phases); in functional mode the pin carries no data.
-[[crossing]]
-scheme = "other"
-from = ["u_apb.*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "scan_out is read only by a tester in shift; in functional mode it carries no data, whichever domain ends a chain"
 
 # Scan is stitched after placement. The stitching also wires each partition's four scan_in pins,
 # which the synthesized netlist ties to 0, to the ends of the top's chain pieces; with scan_en at 0

@@ -22,6 +22,29 @@ foreach strap_offset $channel_m7_offsets {
     -pitch $column_pitch -offset [expr {$first_channel_x + $strap_offset - $core_x}] \
     -number_of_straps [expr {$partition_columns - 1}]
 }
+# The strips and the spine take a second pattern of M7 pairs halfway between the die-wide ones, so
+# that no cell there stands more than about 2.7 um of M1 rail from a pair, as in the channels. It
+# is laid over the west strip, each partition column and the east strip, not over the channels,
+# which have pairs of their own; over the partitions the grid builder cuts it, as it does the
+# die-wide pattern.
+set half_pitch_centre [expr {$core_x + $m7_offset + $m7_pair_pitch / 2}]
+set east_strip_x [expr {$west_strip + $partition_columns * $partition_width + ($partition_columns - 1) * $channel_width}]
+set strip_ranges [list [list $core_x $west_strip]]
+for {set column 0} {$column < $partition_columns} {incr column} {
+  set column_x [expr {$west_strip + $column * $column_pitch}]
+  lappend strip_ranges [list $column_x [expr {$column_x + $partition_width}]]
+}
+lappend strip_ranges [list $east_strip_x [expr {$die_width - $core_x}]]
+set m7_pair_span [expr {2 * $m7_strap_width + $m7_strap_space}]
+foreach range $strip_ranges {
+  lassign $range range_min range_max
+  set first [expr {$half_pitch_centre + ceil(($range_min + 0.5 - $half_pitch_centre) / $m7_pair_pitch) * $m7_pair_pitch}]
+  set count [expr {int(floor(($range_max - 0.5 - $m7_pair_span - $first) / $m7_pair_pitch)) + 1}]
+  if {$count > 0} {
+    add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing $m7_strap_space \
+      -pitch $m7_pair_pitch -offset [expr {$first - $core_x}] -number_of_straps $count
+  }
+}
 add_pdn_connect -grid top -layers [list $pdn_rail_layer M7]
 
 # M8 across the die

@@ -93,11 +93,15 @@ set route_global_hold_repair 0
 # The detailed router of the top may take up to 45 minutes while its count of violations falls.
 set route_time_limit_s 2700
 # The routed top gets an ECO for its last setup misses: sizing and threshold swaps on the extracted
-# wires, with a margin of 20 ps for sign-off's own extraction. On RTL e56f4f0 the routed top
+# wires, with a margin for sign-off's own extraction and for flat timing (below). On RTL e56f4f0 the routed top
 # missed by 20.4 ps on three endpoints; the ECO resized 214 cells and left +4.7 ps, with no
 # router violation (scratch run of the ECO stage on that layout).
 set eco_repair 1
-set eco_setup_margin 20
+# The margin is 35 ps: flat timing of the routed top of 2ab1562 read the path from mem5_rsp_valid
+# into u_link5's fill credit at -6.7 ps at SS, where the ECO had left every path 20 ps or more.
+# Flat timing takes the ports' reference from the mean over the partitions' registers as well,
+# 11.7 ps later, and two hold buffers of the port margin stand on that path.
+set eco_setup_margin 35
 # Sizing weighs area at its default price, 1.2% of area for 1% of period, and on the routed top
 # of d82753d it stopped 15 ps short of the margin with 66,398 um2 free (RSZ-9933). Area counts
 # for little here, so it is priced at 20%.
@@ -148,6 +152,10 @@ set eco_port_endpoint_hold_margins {
 }
 # Hold in the test modes gets an ECO of its own ahead of that one (flow/eco_test.tcl says why).
 set eco_test_hold 1
+# Setup in capture gets an ECO of its own after that one (flow/eco_capture.tcl says why), to 20 ps,
+# the functional ECO's room for sign-off's own extraction.
+set eco_capture_setup 1
+set eco_capture_setup_margin_ps 20
 # Of the top's inputs it repairs the paths from the APB and scan inputs. Their hold in shift counts
 # from the phase clocks' mean arrival; for phases 1 to 3, which clock only partitions, from the
 # first partition's clock pin (the shift constraints say why). Left out, as in flow d82753d, the
@@ -259,6 +267,10 @@ set m7_offset       2.7
 # pairs of its own, 2.4 and 8.4 um from its west edge, so that no cell there is more than about
 # 2.7 um of rail from a strap.
 set channel_m7_offsets {2.4 8.4}
+# The strips and the spine take a second die-wide pattern halfway between these pairs (pdn.tcl).
+# The whole run of 2ab1562 dropped 2.68% on VDD and 2.71% on VSS, against 2.4%, at two BUFx12f
+# clock buffers side by side in the east strip at x = 655.8 um, 4.9 and 5.9 um of M1 rail from
+# the pairs on either side; single clock buffers there dropped about 1.1%.
 
 # Rails along the rows of the channels and strips, tied up to the M7 straps
 set pdn_rail_layer  M1
