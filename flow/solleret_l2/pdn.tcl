@@ -22,19 +22,15 @@ foreach strap_offset $channel_m7_offsets {
     -pitch $column_pitch -offset [expr {$first_channel_x + $strap_offset - $core_x}] \
     -number_of_straps [expr {$partition_columns - 1}]
 }
-# The strips and the spine take a second pattern of M7 pairs halfway between the die-wide ones, so
-# that no cell there stands more than about 2.7 um of M1 rail from a pair, as in the channels. It
-# is laid over the west strip, each partition column and the east strip, not over the channels,
-# which have pairs of their own; over the partitions the grid builder cuts it, as it does the
-# die-wide pattern.
+# The west and east strips take a second pattern of M7 pairs halfway between the die-wide ones, so
+# that no cell there stands more than about 2.7 um of M1 rail from a pair, as in the channels. The
+# same pattern over the partition columns, where the grid builder cuts it to the south strip, the
+# spine and the north strip, took the top's drop to 1.42% and 1.67% (whole run of d0927e8), but
+# the routed top then kept 11,311 tracks of global-route overflow, against 2,888, and missed
+# setup by 26.2 ps and the slew limit on 33 scan-enable pins.
 set half_pitch_centre [expr {$core_x + $m7_offset + $m7_pair_pitch / 2}]
 set east_strip_x [expr {$west_strip + $partition_columns * $partition_width + ($partition_columns - 1) * $channel_width}]
-set strip_ranges [list [list $core_x $west_strip]]
-for {set column 0} {$column < $partition_columns} {incr column} {
-  set column_x [expr {$west_strip + $column * $column_pitch}]
-  lappend strip_ranges [list $column_x [expr {$column_x + $partition_width}]]
-}
-lappend strip_ranges [list $east_strip_x [expr {$die_width - $core_x}]]
+set strip_ranges [list [list $core_x $west_strip] [list $east_strip_x [expr {$die_width - $core_x}]]]
 set m7_pair_span [expr {2 * $m7_strap_width + $m7_strap_space}]
 foreach range $strip_ranges {
   lassign $range range_min range_max

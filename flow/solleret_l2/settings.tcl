@@ -267,7 +267,7 @@ set m7_offset       2.7
 # pairs of its own, 2.4 and 8.4 um from its west edge, so that no cell there is more than about
 # 2.7 um of rail from a strap.
 set channel_m7_offsets {2.4 8.4}
-# The strips and the spine take a second die-wide pattern halfway between these pairs (pdn.tcl).
+# The west and east strips take a second pattern halfway between these pairs (pdn.tcl).
 # The whole run of 2ab1562 dropped 2.68% on VDD and 2.71% on VSS, against 2.4%, at two BUFx12f
 # clock buffers side by side in the east strip at x = 655.8 um, 4.9 and 5.9 um of M1 rail from
 # the pairs on either side; single clock buffers there dropped about 1.1%.
