@@ -42,3 +42,7 @@ signoff_23e5a01,solleret_l2,e56f4f0,whole sign-off PASS; 29 passed,22.1,0.0,4.3,
 slack_35b0cf6,solleret_l2,e56f4f0,sign-off slack PASS 54 of 54 and power ir PASS on the combined IR trial with port hold repaired to 21 ps; summed IR 1.88% and 2.08%,15.8,0.0,2.4,,0 router,,runs/solleret_l2/grid_ce15d78.rst
 release_0c4eda7,l2_bank,e56f4f0,release run from an empty build; whole sign-off PASS; 27 passed,34.5,0.0,11.2,,0 router,3812.7,runs/solleret_l2/signoff_8a035da.rst
 release_0c4eda7,solleret_l2,e56f4f0,release run from an empty build; whole sign-off PASS; 29 passed; summed IR 2.394% and 2.082%; flat timing met,11.6,0.0,3.5,,0 router; deck passed,11910,runs/solleret_l2/signoff_8a035da.rst
+signoff_2ab1562,l2_bank,2ab1562,whole sign-off PASS; 27 passed; flow 0c60b85 and every later flow give the same bank layout,24.7,0.0,11.6,,0 router,3851.5,runs/solleret_l2/signoff_c410624.rst
+flow_0c60b85,solleret_l2,2ab1562,whole sign-off stopped early; crossings fail (chain end on u_apb.cmd_inject_banks_q) and ir fail (2.68% VDD and 2.71% VSS in the east strip); slack passes; flat timing func -6.7 and capture -34.2 at SS; flow figures,20.0,0.0,5.1,2888,0 router,,runs/solleret_l2/signoff_c410624.rst
+flow_d0927e8,solleret_l2,2ab1562,whole sign-off stopped early; ir passes (1.42% and 1.67%); slack fails (setup -26.2 at SS) and electrical fails (33 scan-enable pins over the slew limit),-26.2,,4.3,11311,0 router,,runs/solleret_l2/signoff_c410624.rst
+signoff_c410624,solleret_l2,2ab1562,whole sign-off PASS; 29 passed; summed IR 2.056% and 2.087%; flat timing met,25.4,0.0,3.3,7062,0 router; deck passed,11969,runs/solleret_l2/signoff_c410624.rst
