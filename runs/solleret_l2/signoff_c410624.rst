@@ -143,7 +143,15 @@ the bank's run of this record copied into its ``build/signoff`` (same GDS and RT
    SIGNOFF PASS solleret_l2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Slack: setup +25.4 ps at SS and hold +3.3 ps at FF in function; capture setup +71.9 ps at SS;
-shift setup +140.6 ps at SS; hold +3.3 ps at FF in every mode. Coverage 100% of 1,077 lines and
+shift setup +140.6 ps at SS; hold +3.3 ps at FF in every mode. The worst paths in the run's
+timing reports:
+
+.. code-block:: text
+
+   func SS setup    +25.4 ps  cu4_rsp_ready -> u_port4.u_egress.gen_entry[1].u_gate.u_icg
+   func SS setup    +25.8 ps  mem2_req_ready -> u_link2.u_req_queue.gen_entry[1].u_gate.u_icg
+   capture SS setup +71.9 ps  apb_paddr[5] -> u_apb.cmd_inject_banks_q[6]
+   func FF hold      +3.3 ps  u_xbar_rsp.gen_bank[4].u_queue.gen_entry[4].stored[62] -> u_xbar_req.gen_bank[0].u_credit.count[0] Coverage 100% of 1,077 lines and
 428 branches; mutants 29 of 30 caught over all modules and 15 of 20 in control logic.
 
 Its ir reads 2.06% on VDD (14.39 mV at ``clkbuf_17_17_0__09857_``, a core-clock buffer in the
