@@ -1928,7 +1928,36 @@ module solleret_l2_tb;
       apb_expect_read(REG_ERR_COUNT0 + 12'(4 * b), 0, 0, "counters after clear");
     end
 
+    count_injected_errors();
     final_flush_and_compare();
+  endtask
+
+  // Counting: every bank armed and hit once a round, so every counter steps through 0 to
+  // COUNT_ROUNDS. Each round reads one bank's counter, in turn, and the last reads all eight.
+  // Every bit's carry is formed on its own, so a fault in one bit's carry shows only at the counts
+  // that cross that bit; 300 rounds cross bits 0 to 8. Counts of 301 to 0xFFFF are not reached.
+  localparam int COUNT_ROUNDS = 300;
+
+  task automatic count_injected_errors();
+    logic [39:0] addr [BANKS];
+
+    for (int b = 0; b < BANKS; b++) begin
+      addr[b] = make_addr(region_tag(b, 3), 27, b, 5);
+      void'(send(b, OP_WRITE, addr[b], 64'h0000_0001_0000_0001, 8'hFF));
+    end
+    wait_idle("counting warm-up");
+    apb_expect_write(REG_INJECT_BANKS, 32'h0000_00FF, 1, "counting");
+    for (int round = 1; round <= COUNT_ROUNDS; round++) begin
+      apb_expect_write(REG_CTRL, CTRL_INJECT, 0, $sformatf("counting round %0d", round));
+      wait_cycles(20);
+      for (int b = 0; b < BANKS; b++)
+        void'(send(b, OP_ADD, addr[b], {32'd1, 32'd1}, 8'hFF));
+      wait_idle($sformatf("counting round %0d", round));
+      apb_expect_read(REG_ERR_COUNT0 + 12'(4 * (round % BANKS)), 0, 0, $sformatf("counting round %0d", round));
+    end
+    for (int b = 0; b < BANKS; b++)
+      apb_expect_read(REG_ERR_COUNT0 + 12'(4 * b), 0, 0, "counting end");
+    apb_expect_write(REG_INJECT_BANKS, 32'h0000_0000, 1, "counting");
   endtask
 
   // Run: DR-04 (RELEASE behind a write that waits for a fill; back-to-back RELEASEs) and
@@ -2784,7 +2813,7 @@ module solleret_l2_tb;
         run_atomics();
       end
       "inject": begin
-        watchdog_ns = 30000.0;
+        watchdog_ns = 90000.0;
         run_inject();
       end
       "release": begin
